@@ -1,0 +1,467 @@
+Muggyra-APC specification
+=========================
+
+Muggyra-APC is the adapter page directory and pin controller of one compute
+quadrant of an LLM inference accelerator. Low-rank adapters are kept in pages
+of a slab buffer outside the block, which has 1,024 frames. The block maps
+each (adapter, page) key to a frame, counts the pins that the compute side
+holds on every frame, evicts the oldest unpinned frame on a miss and sends a
+fill descriptor to the DMA engine for every page that it has to bring in. The
+ports, packet formats and registers are in the Muggyra-APC interface document.
+This document says what the block does with them.
+
+The chip has four of these blocks. Each is implemented flat as the level
+``apc`` with top module ``apc``, in ASAP7 on a metal stack cut to M1 to M7.
+
+Normal operation
+----------------
+
+The scheduler sends a ``LOOKUP`` for every adapter page that a step needs. The
+block answers with the frame and a status. ``HIT_READY`` means that the data
+is in the frame. ``HIT_FILLING`` and ``MISS_FILLING`` mean that the data will
+be there when the frame's filled bit is set, which the compute side can poll
+on either query port. Every lookup that returns a frame takes one pin on it,
+and the compute side returns the pin with a release when it is done with the
+frame. A frame with pins is never evicted.
+
+Example: adapter 5 has ``base = 0x1000`` and ``size = 0`` (4 KiB pages). A
+lookup of (5, 3) in an empty directory misses. Its key is ``0x00A003``, so
+its set is ``0x03 ^ 0x40 ^ 0x00 = 0x43``, and it takes way 0 of set 0x43,
+frame ``0x218``. The response is ``MISS_FILLING`` with frame 0x218, and a
+descriptor goes out with HBM address ``0x1003000`` and length 4096. When the
+completion arrives, queries of frame 0x218 answer filled. A second lookup of
+(5, 3) answers ``HIT_READY`` with the same frame and raises its pin count to 2.
+
+Prefetch hints name a page and the step that will need it. The block keeps
+them sorted by step and issues them as lookups in cycles with nothing else to
+do, so that the page is often resident before its demand lookup arrives. A
+prefetch takes no pin and gets no response.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Place
+     - Function
+   * - ``apc``
+     - top
+     - instances and wiring
+   * - ``apc_ingress``
+     - west
+     - request port register, 8-entry request queue, decode, set hash
+   * - ``apc_prefetch``
+     - west
+     - ``PREFETCH_DEPTH`` hints sorted by step, tenant quotas, issue pick
+   * - ``apc_issue``
+     - centre
+     - picks one operation a cycle, release coalescing, sweep after reset
+   * - ``apc_directory``
+     - centre
+     - tag, age and pin memories, forwarding, compare, victim, updates
+   * - ``apc_victim``
+     - centre
+     - oldest eligible way of a set, inside ``apc_directory``
+   * - ``apc_release``
+     - east
+     - release port register, 8-entry release queue
+   * - ``apc_fill``
+     - north-east
+     - fill tags, fill tracker, descriptor build, completions, resend
+   * - ``apc_dma_bridge``
+     - north
+     - the two clock-crossing FIFOs, NoC port registers, NoC-side count
+   * - ``apc_scoreboard``
+     - east
+     - filled and failed bit of every frame, two query ports
+   * - ``apc_response``
+     - east
+     - 8-entry response queue and the response port register
+
+Memories and wrappers
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Wrapper
+     - Macro
+     - Word
+   * - descriptors, two adapters a word
+     - ``apc_sram_256x128``
+     - ``fakeram_256x128``
+     - ``{desc[2w+1], desc[2w]}``
+   * - tags of ways 2k and 2k+1, k = 0..3
+     - ``apc_sram_128x64``
+     - ``fakeram7_128x64`` (4)
+     - ``{tag[2k+1], tag[2k]}`` of one set
+   * - ages
+     - ``apc_rf_128x64``
+     - ``fakeregfile_128x64``
+     - eight 8-bit ages of one set, way 0 in bits ``[7:0]``
+   * - pin counts
+     - ``apc_rf_128x64``
+     - ``fakeregfile_128x64``
+     - eight 8-bit pin counts of one set, written with a byte mask
+   * - fill tracker
+     - ``apc_rf_64x64``
+     - ``fakeregfile_64x64``
+     - one fill tag's entry
+
+The single-port SRAMs read the addressed word on the clock edge on which chip
+enable is 1, and write it too when write enable is 1; the read data of a write
+is the old word. The register files read and write on the same edge, and a
+read of the word being written returns the old word. Read data stays until the
+next read. The project's own models of the four macros behave exactly so.
+
+A tag is 32 bits: ``[0]`` valid, ``[9:1]`` adapter, ``[21:10]`` page, ``[22]``
+prefetched, ``[30:23]`` descriptor version, ``[31]`` reserved. A fill tracker
+entry holds the frame, the HBM address in 4 KiB units, the size, the tenant
+and a prefetch flag. The valid, sent and generation bit of each fill tag are
+flops in ``apc_fill``, so that a NoC reset can change all 64 at once.
+
+Pipeline
+--------
+
+The directory handles one operation a cycle in four stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - IS
+     - the issue register, memory addresses, scoreboard row of the set
+   * - CMP
+     - read data arrives, forwarding, tag compare, eligibility, victim, new
+       tags, ages and pins, free fill tag
+   * - WB
+     - memory writes, fill tracker write, scoreboard clear, response formed
+   * - WB2
+     - a copy of the last write, kept for forwarding only
+
+Responses then take two register stages (RSP1, RSP2) towards the east edge
+and enter the response queue. Counting from the edge on which a request is
+accepted at the port, an idle lookup is loaded into IS one edge later, leaves
+WB three edges after that and reaches ``cmp_resp_valid`` six edges after the
+handshake, because the request and response queues pass data straight through
+when they are empty. A lookup that waits in queues or holds in IS takes
+longer. The limit is 10 cycles. The worst case without contention is a lookup
+that holds twice in IS behind two writing operations, at 8 cycles.
+
+Issue
+~~~~~
+
+``apc_issue`` loads IS with one operation a cycle, the first that can go in
+this order:
+
+1. the sweep after a core reset, one set and one descriptor word a cycle,
+2. the request at the head of the request queue (lookup or configuration),
+3. a release-only operation for the release at the head of the release queue,
+4. a prefetch lookup for the first hint whose tenant is under its quota.
+
+There are two exceptions. When the operation two slots ahead (now entering WB)
+is a lookup or a ``CFG_WRITE`` and the release queue is not empty, the
+release-only operation goes ahead of the request. A request is only issued
+when the response path has room for its response (a credit count of 8,
+returned when a response leaves on the port).
+
+An operation that reads the tags or the descriptor SRAM (every lookup and
+every descriptor access) holds in IS for a cycle when the operation in WB
+writes any tag or descriptor word, because both need the single SRAM port on
+the same edge. It holds again if the next operation in WB writes too. Nothing
+else stalls the pipeline. With releases queued, a stream of misses runs as two
+lookups and two releases in every four cycles.
+
+Lookups
+~~~~~~~
+
+In CMP a lookup takes, for each field of its set, the newest of the WB copy,
+the WB2 copy and the memory read. The same holds for the scoreboard row and
+for the descriptor word (matched on adapter/2). A way hits when it is valid
+and its adapter, page and version equal the lookup's adapter, page and the
+current descriptor version. At most one way can hit.
+
+The outcome, in order of precedence:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Status
+     - Effect
+   * - descriptor not valid
+     - ``ERROR``
+     - none
+   * - hit, frame failed, pins after releases not zero
+     - ``ERROR``
+     - none
+   * - hit, pins after releases at 255 (demand)
+     - ``RETRY``
+     - none
+   * - hit, frame failed, no pins, fill tag free
+     - ``MISS_FILLING``
+     - refill the same way
+   * - hit, frame failed, no pins, otherwise
+     - ``RETRY``
+     - none
+   * - hit, frame filled
+     - ``HIT_READY``
+     - pin, age
+   * - hit, frame filling
+     - ``HIT_FILLING``
+     - pin, age
+   * - miss, eligible victim, fill tag free
+     - ``MISS_FILLING``
+     - allocate the victim
+   * - miss, otherwise
+     - ``RETRY``
+     - none
+
+A lookup's own pin and every release coalesced with it are applied together:
+the new count is the old one plus one minus the number of releases for that
+frame. "Pins after releases" is the old count minus those releases. A prefetch
+takes no pin and a sweep sets every count to zero.
+
+The victim is the first way, lowest number first, in this order: a way that
+is not valid; a valid way whose frame failed and holds no pins after
+releases; else the oldest way that is valid, holds no pins after releases and
+whose frame is filled. Ties in age go to the lowest way. A way that is filling
+is never a victim.
+
+Allocation writes the new tag (valid, adapter, page, prefetched for a
+prefetch, current version), sets the way's age to 0 and its pins to 1 for a
+demand lookup or 0 for a prefetch, clears the frame's filled and failed bits,
+and writes a fill tracker entry with a free fill tag. A refill of a failed
+way is the same without a tag write.
+
+Ages are 8 bits and saturate at 255. Every lookup that hits or allocates sets
+the age of its way to 0 and adds one to the age of every other valid way of
+the set. A lookup that answers ``RETRY`` or ``ERROR`` changes nothing.
+
+Releases and coalescing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A release enters an 8-entry queue. When ``apc_issue`` loads a lookup for set
+``S`` into IS, every queued release of a frame in set ``S`` leaves the queue on
+the same edge and travels with the lookup. A release-only operation takes the
+release at the head of the queue and every other queued release for the same
+set. A release is so applied exactly once. A release that would take a count
+below zero leaves it at zero and adds one to ``REL_UNDERFLOW``.
+
+Prefetch
+~~~~~~~~
+
+Hints are held in a queue of ``PREFETCH_DEPTH`` entries (40), sorted by step
+from the earliest, with ties kept in arrival order. Steps are compared with
+wrap-around: step ``a`` is earlier than ``b`` when ``(a - b) mod 2^16`` is at
+least ``2^15``. A new hint is inserted at its place. When the queue is full, a
+new hint that is earlier than the last entry pushes the last entry out,
+otherwise the new hint is dropped. Each drop adds one to ``HINT_DROP``.
+
+When a slot is free for a prefetch, the first entry whose tenant has
+``INUSE < QUOTA`` is taken. If its step is earlier than the step of the last
+demand lookup that was issued, it is dropped (and counted) in that slot
+instead. Otherwise it is issued as a prefetch lookup and its tenant's
+``INUSE`` goes up by one on the same edge. ``INUSE`` goes down by one when the
+prefetch hits, when it answers ``RETRY`` or ``ERROR``, and when the fill that it
+started completes (done or error).
+
+Fills and completions
+~~~~~~~~~~~~~~~~~~~~~
+
+There are 64 fill tags. In CMP a miss takes the lowest free tag, which is
+marked busy on the edge that leaves CMP, so that the next lookup cannot take
+it. The tag's generation bit is inverted each time the tag is taken. The entry
+is written in WB and marked unsent. ``apc_fill`` sends unsent entries, the
+lowest tag first, one a cycle, through the descriptor FIFO to the NoC side.
+
+A completion whose tag is busy, sent and of the same generation frees the tag,
+sets the frame's filled bit (done) or failed bit (error), and returns the
+tenant's ``INUSE`` if the fill was a prefetch. Any other completion is dropped
+and counted in ``STALE_CPL``.
+
+Scoreboard and queries
+~~~~~~~~~~~~~~~~~~~~~~
+
+The scoreboard holds a filled and a failed bit for each of the 1,024 frames.
+An allocation clears both in WB. A completion sets one of them. A lookup reads
+the eight frames of its set in IS. The two query ports read any frame and
+answer two cycles later, as the interface document gives.
+
+Configuration
+~~~~~~~~~~~~~
+
+Configuration requests go through the pipeline like lookups. A descriptor
+write reads the 128-bit word in IS, replaces one quarter of one half in CMP,
+adds one to that half's version and writes the word back in WB. A descriptor
+read returns the quarter from CMP. Register accesses are made in WB.
+
+Hazards and ordering
+--------------------
+
+Every case where two requests meet on one resource is listed here with its
+outcome.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Meeting
+     - Outcome
+   * - two lookups of one set in consecutive cycles
+     - the second sees the first's tags, ages and pins through forwarding, so
+       a miss followed by a lookup of the same key answers ``HIT_FILLING``
+       on the same frame
+   * - two misses in different sets in consecutive cycles
+     - they take different fill tags
+   * - a release and a lookup of the same frame
+     - both apply, in any order, with the same final count
+   * - releases of one set queued together
+     - all apply in one operation
+   * - two descriptor writes to one SRAM word in consecutive cycles
+     - both apply, the second reads the first's word through forwarding
+   * - a lookup right behind a descriptor write of its adapter
+     - the lookup uses the new descriptor and version
+   * - a completion and a query of its frame in one cycle
+     - the query answers the state after the completion, since the answer
+       shows every update of the edge that ends its cycle
+   * - a completion and a lookup of its frame in one cycle
+     - the lookup reads the scoreboard row at the edge that ends its IS
+       cycle, so it answers ``HIT_READY`` if the completion's update is made
+       by that edge and ``HIT_FILLING`` otherwise
+   * - an allocation and a query of the allocated frame
+     - the query answers not filled from the edge that ends WB
+   * - a completion for a frame and an allocation of that frame
+     - cannot meet, because a filling frame is never a victim
+   * - a stale completion and a reused tag
+     - the generation bit differs, so the completion is dropped
+
+Clocks
+------
+
+``clk`` (1.176 ns) runs everything except the NoC side of the two FIFOs and the
+NoC port registers, which run on ``noc_clk`` (1.0 ns). The clocks are
+asynchronous. The descriptor FIFO (8 x 128 bits) and the completion FIFO
+(8 x 16 bits) use Gray-coded pointers with two-flop synchronizers, and their
+storage is written in the source domain and read in the other. Each crossing
+is bounded by ``set_max_delay`` of 1.0 ns without clock latency and has no
+hold check.
+
+In the shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
+10 ns. Every clock gate is then open through its test enable.
+
+Resets
+------
+
+Each reset is synchronized in its own domain by three flops, assertion and
+release alike, so that no running logic sees an asynchronous edge. The
+second flop clears the ready outputs of that domain, and the third resets the
+logic behind them one cycle later, so no port accepts a transfer while its
+logic is in reset. All flops reset synchronously.
+
+Each domain also receives the other domain's internal reset through its own
+three-flop synchronizer. Each FIFO half is held in reset while either its own
+domain's reset or the other domain's reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it does
+   * - ``rst_n``
+     - resets every core flop and both FIFOs. After release the core writes
+       zero to the 128 tag, age and pin words and the 256 descriptor words
+       (256 cycles), with every core ready low. The NoC side keeps a
+       descriptor that it is presenting until it is accepted, and drops as
+       many completions as there were descriptors presented or accepted
+       before the reset. New descriptors are held until that count is zero.
+   * - ``noc_rst_n``
+     - resets every NoC flop and both FIFOs. The DMA engine cancels every
+       accepted descriptor. In the core every busy fill tag is marked unsent
+       and its generation bit is inverted. Its frame stays not filled. The
+       fill is sent again after the reset ends.
+   * - both
+     - everything is reset, and each fill tag is free with generation 0
+
+The NoC side keeps a count of descriptors that have entered its port register
+and not yet completed, reset only by ``noc_rst_n``. After a core reset it
+drops completions while the count is not zero, counting each one down, and
+tells the core through a synchronizer when the count has reached zero. The
+core sends no descriptor while that signal says that old fills remain.
+
+The minimum reset pulse is 16 cycles of the slower clock present, 19 ns in
+the functional mode and 160 ns in the shift mode. Each synchronizer needs 3
+cycles of its clock, the crossing of the other domain's reset 3 more, and a
+FIFO pointer 2 more, which is 8 cycles. Twice that allows for a clock that is
+stopped for part of the pulse.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.5 wide to 1 high. Its core area is twice the
+synthesized cell area plus the macro area (50% starting utilization). At about
+6,000 um2 of cells the core is near 170 x 113 um. The final figures are fixed
+at RTL freeze and given in the README.
+
+Data flows from west to east through the middle. The tag SRAMs of ways 0 to 3
+and the age file are stacked in a column near 0.30 W, flipped so their pins
+face east. The directory channel between 0.40 W and 0.58 W holds
+``apc_issue`` and ``apc_directory``. The tag SRAMs of ways 4 to 7 and the pin
+file stand in a column near 0.58 W with their pins facing west. The
+descriptor SRAM stands back to back against that column, flipped so its pins
+face the fill logic to its east. The fill tracker sits in the north-east
+beside ``apc_fill``. Ingress and prefetch are west of the macros, the
+scoreboard, release and response east, and the DMA bridge along the north
+edge.
+
+Each macro column is 76.8 um high. With a 2 um halo and 14 um of rows, or
+flush with a core edge, it fits a core of 113 um. Rows shorter than 14 um next
+to a macro get no taps, so they are blocked.
+
+The top level keeps a third of the M7 tracks in four vertical bands, each
+W/12 wide and centred at W/8, 3W/8, 5W/8 and 7W/8. Nothing of the block is
+drawn there. The power grid uses M1 and M2 rails, M5 vertical straps over
+every macro, M6 horizontal straps and M7 vertical straps between the bands,
+which take at most a quarter of the M7 tracks outside the bands. Supplies are
+fed at points on M7 at x = 0, W/4, W/2, 3W/4 and W and every 40 um in y, with
+VDD and VSS 20 um apart in y.
+
+Timing budget
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - west input to its port register
+     - 1176 - 470 - 35 = 671 ps, less setup
+   * - east output from its port register
+     - 1176 - 590 - 35 = 551 ps, less clock to output
+   * - ``cmp_resp_ready`` to the response register
+     - 551 ps, less setup
+   * - north input and output, ``dma_desc_ready``
+     - 1000 - 450 - 30 = 520 ps
+   * - CMP: SRAM clock to output (218 ps typical, 240 derated) and the
+       forwarding, compare, victim and next state
+     - about 1,080 ps after 35 ps uncertainty and 5% OCV, so about 800 ps of
+       logic after the SRAM
+
+Hold is checked at the fast corner with 8 ps of uncertainty.
+
+Size
+----
+
+The size is set by ``PREFETCH_DEPTH``, which may lie between 24 and 48 without
+any effect on throughput. The plan is 40 entries and about 48,000 placed
+cells. The figures from the first synthesis are in the README.
+
+Verification
+------------
+
+The testbench checks every response, descriptor and query answer against a
+reference model written from this document. Its runs are listed in the
+Muggyra-APC design review document next to the cases that they cover.
