@@ -1,0 +1,421 @@
+// Prefetch hints sorted by step, with the per-tenant quotas that gate them.
+// Slot 0 holds the earliest step, ties stay in arrival order, and the valid
+// slots are packed from slot 0. Issue sees the first hint whose tenant is
+// under quota. The hint that issue takes or drops is marked on that edge and
+// leaves the slots on the next edge, so pf_take only drives a few registers,
+// and one slot more than PREFETCH_DEPTH holds it meanwhile.
+module apc_prefetch
+  import apc_pkg::*;
+#(
+  parameter int PREFETCH_DEPTH = 40
+) (
+  input  logic                     clk,
+  input  logic                     rst,
+  input  logic                     rst_ready,
+  input  logic                     scan_en,
+  input  logic                     sweep_busy,
+
+  // scheduler hints
+  input  logic                     sched_hint_valid,
+  output logic                     sched_hint_ready,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Bits [47:41] are reserved and ignored on receipt.
+  input  logic [47:0]              sched_hint_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // pick to issue
+  output logic                     pf_valid,
+  output logic [STEP_BITS-1:0]     pf_step,
+  output logic [TENANT_BITS-1:0]   pf_tenant,
+  output logic [ADAPTER_BITS-1:0]  pf_adapter,
+  output logic [PAGE_BITS-1:0]     pf_page,
+  output logic [SET_BITS-1:0]      pf_set,
+  input  logic                     pf_take,
+  input  logic                     pf_drop,
+
+  // quota returns
+  input  logic                     pf_done_valid,
+  input  logic [TENANT_BITS-1:0]   pf_done_tenant,
+  input  logic                     pf_cpl_valid,
+  input  logic [TENANT_BITS-1:0]   pf_cpl_tenant,
+
+  // configuration registers
+  input  logic [CFG_ADDR_BITS-1:0] reg_addr,
+  output logic [CFG_DATA_BITS-1:0] reg_rdata,
+  output logic                     reg_hit,
+  input  logic                     reg_wr_en,
+  input  logic [CFG_ADDR_BITS-1:0] reg_wr_addr,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // QUOTA is 8 bits wide, so write data bits [15:8] are ignored.
+  input  logic [CFG_DATA_BITS-1:0] reg_wr_data
+  /* verilator lint_on UNUSEDSIGNAL */
+);
+
+  typedef struct packed {
+    logic [STEP_BITS-1:0]    step;
+    logic [TENANT_BITS-1:0]  tenant;
+    logic [ADAPTER_BITS-1:0] adapter;
+    logic [PAGE_BITS-1:0]    page;
+  } hint_t;
+
+  function automatic int power_of_two_above(input int count);
+    int size;
+    size = 1;
+    while (size < count) begin
+      size = size * 2;
+    end
+    return size;
+  endfunction
+
+  localparam int SLOTS = PREFETCH_DEPTH + 1;
+  localparam int TOP = SLOTS - 1;
+  localparam int LEAVES = power_of_two_above(SLOTS);
+  localparam int HINT_BITS = STEP_BITS + TENANT_BITS + ADAPTER_BITS + PAGE_BITS;
+
+  // Bit i of the result is the OR of bits 0 to i
+  function automatic logic [SLOTS-1:0] prefix_or(input logic [SLOTS-1:0] bits);
+    logic [SLOTS-1:0] spread;
+    spread = bits;
+    for (int span = 1; span < SLOTS; span = span * 2) begin
+      spread = spread | (spread << span);
+    end
+    return spread;
+  endfunction
+
+  // Port register
+  logic        port_offered;
+  logic        port_ready_shown;
+  logic [40:0] port_data;
+  logic        port_valid;
+
+  always_ff @(posedge clk) begin
+    port_offered <= sched_hint_valid;
+    port_ready_shown <= sched_hint_ready;
+    port_data <= sched_hint_data[40:0];
+  end
+
+  assign port_valid = port_offered && port_ready_shown;
+
+  // The hint queue never refuses a hint, so ready only follows reset and sweep
+  always_ff @(posedge clk) begin
+    if (rst_ready) begin
+      sched_hint_ready <= 1'b0;
+    end else begin
+      sched_hint_ready <= !sweep_busy;
+    end
+  end
+
+  // New hint
+  hint_t new_hint;
+
+  assign new_hint.step = port_data[15:0];
+  assign new_hint.tenant = port_data[19:16];
+  assign new_hint.adapter = port_data[28:20];
+  assign new_hint.page = port_data[40:29];
+
+  // Slots as seen by the shared logic
+  logic [SLOTS-1:0] slot_valid;
+  hint_t            slot_hint [SLOTS];
+  logic [SLOTS-1:0] goes_before;
+  logic [SLOTS-1:0] eligible;
+  logic [SLOTS-1:0] taken;
+  logic [SLOTS-1:0] first;
+  logic             remove_now;
+
+  // Quota state
+  logic [TENANTS-1:0] quota_ok;
+
+  assign remove_now = pf_take || pf_drop;
+
+  // Insert place
+  // The new hint goes in front of the first slot that is empty or holds a
+  // later step. Steps that lie more than half the step range apart can leave
+  // no single such place, and then the hint is dropped.
+  logic             in_order;
+  logic             insert_ok;
+  logic [SLOTS-1:0] insert_below;
+
+  assign in_order = (goes_before[SLOTS-2:0] & ~goes_before[SLOTS-1:1]) == '0;
+  assign insert_ok = port_valid && in_order;
+  assign insert_below = goes_before & {SLOTS{insert_ok}};
+
+  // Removal of the hint taken on the last edge
+  logic [SLOTS-1:0] remove_below;
+  logic             taken_any;
+  logic             full;
+
+  assign remove_below = prefix_or(taken);
+  assign taken_any = remove_below[TOP];
+  assign full = slot_valid[TOP] || (slot_valid[TOP-1] && !taken_any);
+
+  // Moves
+  // The _below vectors have bit i set when the insert place or the removed
+  // slot is at i or lower. Slots between the removed one and the insert
+  // place move up by one, slots between the insert place and the removed
+  // one move down by one.
+  logic [SLOTS-1:0] insert_under;
+  logic [SLOTS-1:0] insert_over;
+  logic [SLOTS-1:0] remove_under;
+  logic [SLOTS-1:0] valid_under;
+  logic [SLOTS-1:0] move_up;
+  logic [SLOTS-1:0] move_down;
+  logic [SLOTS-1:0] load_new;
+  logic [SLOTS-1:0] hold;
+
+  assign insert_under = insert_below << 1;
+  assign insert_over = {insert_ok, insert_below[SLOTS-1:1]};
+  assign remove_under = remove_below << 1;
+  assign valid_under = {slot_valid[SLOTS-2:0], 1'b0};
+
+  assign move_up = remove_below & ~insert_over & slot_valid;
+  assign move_down = insert_under & ~remove_under & valid_under;
+  assign load_new = (insert_below & ~insert_under & ~remove_under) | (remove_below & ~insert_below & insert_over);
+  assign hold = ~(move_up | move_down | load_new);
+
+  // Slot storage
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic  slot_clk;
+    hint_t hint;
+    hint_t hint_over;
+    hint_t hint_under;
+    hint_t hint_next;
+    logic  first_over;
+    logic  first_under;
+
+    // The top slot has nothing above and slot 0 nothing below
+    if (slot == TOP) begin : g_over_none
+      assign hint_over = new_hint;
+      assign first_over = 1'b0;
+    end else begin : g_over_slot
+      assign hint_over = slot_hint[slot+1];
+      assign first_over = first[slot+1];
+    end
+
+    if (slot == 0) begin : g_under_none
+      assign hint_under = new_hint;
+      assign first_under = 1'b0;
+    end else begin : g_under_slot
+      assign hint_under = slot_hint[slot-1];
+      assign first_under = first[slot-1];
+    end
+
+    // The three moves are exclusive, so the select is a plain AND-OR
+    assign hint_next = (hint_over & {HINT_BITS{move_up[slot]}})
+                     | (hint_under & {HINT_BITS{move_down[slot]}})
+                     | (new_hint & {HINT_BITS{load_new[slot]}});
+
+    apc_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (rst || !hold[slot]),
+      .test_enable(scan_en),
+      .gated_clk  (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      hint <= hint_next;
+    end
+
+    // The top slot is only kept when the hint taken on this edge stays in
+    // the slots beside a full queue. Otherwise a full queue loses the hint
+    // that sorts last, which the moves have put in the top slot.
+    if (slot == TOP) begin : g_top_valid
+      logic valid;
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          valid <= 1'b0;
+        end else begin
+          valid <= full && insert_ok && remove_now;
+        end
+      end
+
+      assign slot_valid[slot] = valid;
+    end else begin : g_valid
+      logic valid;
+
+      always_ff @(posedge slot_clk) begin
+        if (rst) begin
+          valid <= 1'b0;
+        end else begin
+          valid <= load_new[slot] || (move_up[slot] && slot_valid[slot+1]) || move_down[slot];
+        end
+      end
+
+      assign slot_valid[slot] = valid;
+    end
+
+    // Marked hint, which follows the moves of its slot
+    logic marked;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        marked <= 1'b0;
+      end else begin
+        marked <= remove_now && ((move_up[slot] && first_over) || (move_down[slot] && first_under) || (hold[slot] && first[slot]));
+      end
+    end
+
+    assign taken[slot] = marked;
+    assign slot_hint[slot] = hint;
+
+    // Compare and quota check of this slot
+    assign goes_before[slot] = !slot_valid[slot] || step_earlier(new_hint.step, hint.step);
+    assign eligible[slot] = slot_valid[slot] && !taken[slot] && quota_ok[hint.tenant];
+  end
+
+  // Pick
+  // A tournament tree: each node passes on its lower half when that half
+  // holds an eligible hint. The tree keeps the pick at log depth, and the
+  // pass back down marks the picked slot.
+  logic [2*LEAVES-1:1] node_valid;
+  logic [2*LEAVES-1:1] node_first;
+  hint_t               node_hint [2*LEAVES];
+
+  for (genvar leaf = 0; leaf < LEAVES; leaf++) begin : g_leaf
+    if (leaf < SLOTS) begin : g_used
+      assign node_valid[LEAVES+leaf] = eligible[leaf];
+      assign node_hint[LEAVES+leaf] = slot_hint[leaf];
+      assign first[leaf] = node_first[LEAVES+leaf];
+    end else begin : g_spare
+      assign node_valid[LEAVES+leaf] = 1'b0;
+      assign node_hint[LEAVES+leaf] = '0;
+    end
+  end
+
+  for (genvar node = 1; node < LEAVES; node++) begin : g_node
+    assign node_valid[node] = node_valid[2*node] || node_valid[2*node+1];
+    assign node_hint[node] = node_valid[2*node] ? node_hint[2*node] : node_hint[2*node+1];
+    assign node_first[2*node] = node_first[node] && node_valid[2*node];
+    assign node_first[2*node+1] = node_first[node] && !node_valid[2*node];
+  end
+
+  assign node_first[1] = node_valid[1];
+
+  hint_t               picked;
+  logic [KEY_BITS-1:0] picked_key;
+
+  assign picked = node_hint[1];
+  assign pf_valid = node_valid[1];
+  assign pf_step = picked.step;
+  assign pf_tenant = picked.tenant;
+  assign pf_adapter = picked.adapter;
+  assign pf_page = picked.page;
+
+  // Set hash of the key {adapter, page}
+  assign picked_key = {picked.adapter, picked.page};
+  assign pf_set = picked_key[6:0] ^ picked_key[13:7] ^ picked_key[20:14];
+
+  // Quotas and prefetches in use
+  // quota_ok is kept as a register of INUSE < QUOTA so that the pick starts
+  // from a flop. pf_take arrives late, so both outcomes are compared ahead.
+  logic [7:0] quota [TENANTS];
+  logic [7:0] inuse [TENANTS];
+  logic       quota_write;
+
+  assign quota_write = reg_wr_en && reg_wr_addr[CFG_ADDR_BITS-1:4] == REG_QUOTA[CFG_ADDR_BITS-1:4];
+
+  for (genvar tenant = 0; tenant < TENANTS; tenant++) begin : g_tenant
+    logic [7:0] quota_value;
+    logic [7:0] inuse_value;
+    logic       under_quota;
+    logic       taken_here;
+    logic [1:0] returned;
+    logic [7:0] inuse_kept;
+    logic [7:0] inuse_plus;
+    logic [7:0] quota_next;
+    logic       under_if_taken;
+    logic       under_if_not;
+
+    assign taken_here = pf_take && pf_tenant == TENANT_BITS'(tenant);
+    assign returned = {1'b0, pf_done_valid && pf_done_tenant == TENANT_BITS'(tenant)}
+                    + {1'b0, pf_cpl_valid && pf_cpl_tenant == TENANT_BITS'(tenant)};
+    assign inuse_kept = inuse_value - {6'd0, returned};
+    assign inuse_plus = inuse_kept + 8'd1;
+    assign quota_next = (quota_write && reg_wr_addr[3:0] == TENANT_BITS'(tenant)) ? reg_wr_data[7:0] : quota_value;
+    assign under_if_taken = {1'b0, inuse_plus} < {1'b0, quota_next} && inuse_plus != 8'd0;
+    assign under_if_not = inuse_kept < quota_next;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        quota_value <= QUOTA_RESET;
+        inuse_value <= '0;
+        under_quota <= 1'b1;
+      end else begin
+        quota_value <= quota_next;
+        inuse_value <= taken_here ? inuse_plus : inuse_kept;
+        under_quota <= taken_here ? under_if_taken : under_if_not;
+      end
+    end
+
+    assign quota[tenant] = quota_value;
+    assign inuse[tenant] = inuse_value;
+    assign quota_ok[tenant] = under_quota;
+
+    // Checks
+    always @(posedge clk) begin
+      if (!rst) begin
+        assert ({6'd0, returned} <= inuse_value);
+      end
+    end
+  end
+
+  // Dropped hints
+  // A new hint is lost when it has no place, or when the queue is full and
+  // nothing is taken on this edge. The sums are formed ahead of pf_take and
+  // pf_drop, which only pick one of them.
+  logic [15:0] hint_drop;
+  logic [15:0] hint_drop_plus_one;
+  logic [15:0] hint_drop_plus_two;
+  logic        lost_if_removed;
+  logic        lost_if_kept;
+  logic [1:0]  drops_now;
+
+  assign hint_drop_plus_one = (hint_drop == 16'hFFFF) ? hint_drop : hint_drop + 16'd1;
+  assign hint_drop_plus_two = (hint_drop >= 16'hFFFE) ? 16'hFFFF : hint_drop + 16'd2;
+  assign lost_if_removed = port_valid && !in_order;
+  assign lost_if_kept = port_valid && (!in_order || full);
+
+  always_comb begin
+    if (pf_drop) begin
+      drops_now = 2'd1 + {1'b0, lost_if_removed};
+    end else if (pf_take) begin
+      drops_now = {1'b0, lost_if_removed};
+    end else begin
+      drops_now = {1'b0, lost_if_kept};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hint_drop <= '0;
+    end else begin
+      case (drops_now)
+        2'd0: hint_drop <= hint_drop;
+        2'd1: hint_drop <= hint_drop_plus_one;
+        default: hint_drop <= hint_drop_plus_two;
+      endcase
+    end
+  end
+
+  // Register reads
+  // Only QUOTA, INUSE and HINT_DROP hit here, so address bits 5 and 4 are
+  // enough to choose among them.
+  logic [7:0] tenant_value;
+
+  assign reg_hit = reg_addr[CFG_ADDR_BITS-1:5] == REG_QUOTA[CFG_ADDR_BITS-1:5] || reg_addr == REG_HINT_DROP;
+  assign tenant_value = reg_addr[4] ? inuse[reg_addr[3:0]] : quota[reg_addr[3:0]];
+  assign reg_rdata = reg_addr[5] ? hint_drop : {8'd0, tenant_value};
+
+  // Checks
+  always @(posedge clk) begin
+    if (!rst) begin
+      assert (!(pf_take && pf_drop));
+      assert (!remove_now || pf_valid);
+      assert ((slot_valid & (slot_valid + 1'b1)) == '0);
+      assert ((taken & (taken - 1'b1)) == '0);
+    end else if (!rst_ready) begin
+      assert (sweep_busy);
+    end
+  end
+
+endmodule
