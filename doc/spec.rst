@@ -25,11 +25,11 @@ and the compute side returns the pin with a release when it is done with the
 frame. A frame with pins is never evicted.
 
 Example: adapter 5 has ``base = 0x1000`` and ``size = 0`` (4 KiB pages). A
-lookup of (5, 3) in an empty directory misses. Its key is ``0x00A003``, so
-its set is ``0x03 ^ 0x40 ^ 0x00 = 0x43``, and it takes way 0 of set 0x43,
-frame ``0x218``. The response is ``MISS_FILLING`` with frame 0x218, and a
+lookup of (5, 3) in an empty directory misses. Its key is ``0x005003``, so
+its set is ``0x03 ^ 0x20 ^ 0x01 = 0x22``, and it takes way 0 of set 0x22,
+frame ``0x110``. The response is ``MISS_FILLING`` with frame 0x110, and a
 descriptor goes out with HBM address ``0x1003000`` and length 4096. When the
-completion arrives, queries of frame 0x218 answer filled. A second lookup of
+completion arrives, queries of frame 0x110 answer filled. A second lookup of
 (5, 3) answers ``HIT_READY`` with the same frame and raises its pin count to 2.
 
 Prefetch hints name a page and the step that will need it. The block keeps
@@ -164,14 +164,15 @@ this order:
 4. a prefetch lookup for the first hint whose tenant is under its quota.
 
 There are two exceptions. When the operation two slots ahead (now entering WB)
-is a lookup or a ``CFG_WRITE`` and the release queue is not empty, the
-release-only operation goes ahead of the request. A request is only issued
+is a lookup, a prefetch or any ``CFG_WRITE`` and the release queue is not
+empty, the release-only operation goes ahead of the request. A request is only issued
 when the response path has room for its response (a credit count of 8,
 returned when a response leaves on the port).
 
 An operation that reads the tags or the descriptor SRAM (every lookup and
 every descriptor access) holds in IS for a cycle when the operation in WB
-writes any tag or descriptor word, because both need the single SRAM port on
+really writes a tag or descriptor word (an allocation, a descriptor write or
+a sweep, but not a refill, which keeps its tag), because both need the single SRAM port on
 the same edge. It holds again if the next operation in WB writes too. Nothing
 else stalls the pipeline. With releases queued, a stream of misses runs as two
 lookups and two releases in every four cycles.
@@ -221,10 +222,12 @@ The outcome, in order of precedence:
      - ``RETRY``
      - none
 
-A lookup's own pin and every release coalesced with it are applied together:
-the new count is the old one plus one minus the number of releases for that
-frame. "Pins after releases" is the old count minus those releases. A prefetch
-takes no pin and a sweep sets every count to zero.
+A lookup's own pin and every release coalesced with it are applied together.
+The releases are subtracted first ("pins after releases", never below zero),
+then the lookup's pin is added. The releases apply even when the lookup answers
+``RETRY`` or ``ERROR``, and each release in excess of the count adds one to
+``REL_UNDERFLOW``. A prefetch takes no pin and a sweep sets every count to
+zero.
 
 The victim is the first way, lowest number first, in this order: a way that
 is not valid; a valid way whose frame failed and holds no pins after
@@ -238,9 +241,10 @@ demand lookup or 0 for a prefetch, clears the frame's filled and failed bits,
 and writes a fill tracker entry with a free fill tag. A refill of a failed
 way is the same without a tag write.
 
-Ages are 8 bits and saturate at 255. Every lookup that hits or allocates sets
-the age of its way to 0 and adds one to the age of every other valid way of
-the set. A lookup that answers ``RETRY`` or ``ERROR`` changes nothing.
+Ages are 8 bits and saturate at 255. Every lookup that hits or allocates,
+prefetches included, sets the age of its way to 0 and adds one to the age of
+every other valid way of the set. Ages of invalid ways are left as they are. A
+lookup that answers ``RETRY`` or ``ERROR`` changes no age.
 
 Releases and coalescing
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -260,12 +264,16 @@ from the earliest, with ties kept in arrival order. Steps are compared with
 wrap-around: step ``a`` is earlier than ``b`` when ``(a - b) mod 2^16`` is at
 least ``2^15``. A new hint is inserted at its place. When the queue is full, a
 new hint that is earlier than the last entry pushes the last entry out,
-otherwise the new hint is dropped. Each drop adds one to ``HINT_DROP``.
+otherwise the new hint is dropped. A new hint whose step cannot be placed
+consistently (entries more than half the step range apart) is dropped too.
+Each drop adds one to ``HINT_DROP``. A hint accepted on an edge can be picked
+from the next edge on.
 
 When a slot is free for a prefetch, the first entry whose tenant has
 ``INUSE < QUOTA`` is taken. If its step is earlier than the step of the last
 demand lookup that was issued, it is dropped (and counted) in that slot
-instead. Otherwise it is issued as a prefetch lookup and its tenant's
+instead. No hint is dropped as late before the first demand lookup after a
+reset. Otherwise it is issued as a prefetch lookup and its tenant's
 ``INUSE`` goes up by one on the same edge. ``INUSE`` goes down by one when the
 prefetch hits, when it answers ``RETRY`` or ``ERROR``, and when the fill that it
 started completes (done or error).
@@ -278,6 +286,9 @@ marked busy on the edge that leaves CMP, so that the next lookup cannot take
 it. The tag's generation bit is inverted each time the tag is taken. The entry
 is written in WB and marked unsent. ``apc_fill`` sends unsent entries, the
 lowest tag first, one a cycle, through the descriptor FIFO to the NoC side.
+
+A demand fill carries the adapter's tenant and a prefetch fill the hint's
+tenant, which is the tenant whose ``INUSE`` was charged.
 
 A completion whose tag is busy, sent and of the same generation frees the tag,
 sets the frame's filled bit (done) or failed bit (error), and returns the
@@ -298,7 +309,9 @@ Configuration
 Configuration requests go through the pipeline like lookups. A descriptor
 write reads the 128-bit word in IS, replaces one quarter of one half in CMP,
 adds one to that half's version and writes the word back in WB. A descriptor
-read returns the quarter from CMP. Register accesses are made in WB.
+read returns the quarter from CMP. Register reads and writes are both made in
+WB, so a read always sees an earlier write. ``CFG_WRITE`` answers with a zero
+payload. Reserved descriptor bits are stored as zero.
 
 Hazards and ordering
 --------------------
@@ -363,8 +376,15 @@ logic behind them one cycle later, so no port accepts a transfer while its
 logic is in reset. All flops reset synchronously.
 
 Each domain also receives the other domain's internal reset through its own
-three-flop synchronizer. Each FIFO half is held in reset while either its own
-domain's reset or the other domain's reset is asserted.
+three-flop synchronizer. Each FIFO half stops (valid and ready low) on its own
+reset, on the other domain's reset brought across, or on its own reset brought
+back from the other domain. It clears its pointer only on the last two, that
+is only once the other half is known to have stopped. The half released by the
+crossed reset so resumes first while the other half still holds its pointer
+at zero, and the other half resumes three of its own cycles later, having seen
+the first half's zero pointer. A simpler rule, clearing on the own reset,
+lets a half clear while the other still runs, which then reads the pointer's
+jump to zero as new data.
 
 .. list-table::
    :header-rows: 1
@@ -386,17 +406,22 @@ domain's reset or the other domain's reset is asserted.
    * - both
      - everything is reset, and each fill tag is free with generation 0
 
-The NoC side keeps a count of descriptors that have entered its port register
-and not yet completed, reset only by ``noc_rst_n``. After a core reset it
-drops completions while the count is not zero, counting each one down, and
-tells the core through a synchronizer when the count has reached zero. The
-core sends no descriptor while that signal says that old fills remain.
+The NoC side keeps a 7-bit count of descriptors that have entered its port
+register and not yet completed, reset only by ``noc_rst_n``. It goes up when
+a descriptor enters ``dma_desc_data`` and down when a completion leaves the
+completion port register. After a core reset the NoC side drops completions
+while the count is not zero, counting each one down, and tells the core through
+a synchronizer when the count has reached zero. The core sends no descriptor
+while that signal says that old fills remain. Completions dropped this way
+never reach the core and are not counted in ``STALE_CPL``.
 
 The minimum reset pulse is 16 cycles of the slower clock present, 19 ns in
 the functional mode and 160 ns in the shift mode. Each synchronizer needs 3
-cycles of its clock, the crossing of the other domain's reset 3 more, and a
-FIFO pointer 2 more, which is 8 cycles. Twice that allows for a clock that is
-stopped for part of the pulse.
+cycles of its clock, and the FIFO's crossing there and back 3 more of each
+clock, which is about 9 cycles of the slower clock. The FIFO was seen to
+flush correctly from 6 cycles and to fail at 4. The margin allows for a clock
+that is stopped for part of the pulse. A clock that is stopped for the whole
+pulse leaves its FIFO half unflushed, which the pulse rule excludes.
 
 Floorplan
 ---------

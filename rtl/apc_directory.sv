@@ -461,12 +461,27 @@ module apc_directory
   logic                     desc_write;
 
   assign quarter = cmp_op.cfg_addr[1:0];
-  assign desc_quarter = desc[16 * quarter +: 16];
   assign desc_write = cmp_valid && cmp_cfg_write && cmp_desc_access;
+
+  // Quarter select by case: a variable part-select here lost every write once
+  // the netlist was written back out by Yosys.
+  always_comb begin
+    case (quarter)
+      2'd0: desc_quarter = desc[15:0];
+      2'd1: desc_quarter = desc[31:16];
+      2'd2: desc_quarter = desc[47:32];
+      default: desc_quarter = desc[63:48];
+    endcase
+  end
 
   always_comb begin
     desc_written = desc;
-    desc_written[16 * quarter +: 16] = cmp_op.cfg_data;
+    case (quarter)
+      2'd0: desc_written[15:0] = cmp_op.cfg_data;
+      2'd1: desc_written[31:16] = cmp_op.cfg_data;
+      2'd2: desc_written[47:32] = cmp_op.cfg_data;
+      default: desc_written[63:48] = cmp_op.cfg_data;
+    endcase
     desc_written[39] = 1'b0;
     desc_written[55:49] = '0;
     desc_written[DESC_VERSION_LSB +: 8] = desc[DESC_VERSION_LSB +: 8] + 8'd1;

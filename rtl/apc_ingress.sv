@@ -40,6 +40,8 @@ module apc_ingress
   typedef logic [PACKET_BITS-1:0] packet_t;
 
   // Port register
+  // The pins go straight into flops, and the ready shown in the same cycle
+  // qualifies the valid.
   logic    port_offered;
   logic    port_ready_shown;
   packet_t port_packet;

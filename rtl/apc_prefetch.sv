@@ -83,6 +83,8 @@ module apc_prefetch
   endfunction
 
   // Port register
+  // The pins go straight into flops, and the ready shown in the same cycle
+  // qualifies the valid.
   logic        port_offered;
   logic        port_ready_shown;
   logic [40:0] port_data;
@@ -113,7 +115,7 @@ module apc_prefetch
   assign new_hint.adapter = port_data[28:20];
   assign new_hint.page = port_data[40:29];
 
-  // Slots as seen by the shared logic
+  // Slot contents and per-slot flags
   logic [SLOTS-1:0] slot_valid;
   hint_t            slot_hint [SLOTS];
   logic [SLOTS-1:0] goes_before;
@@ -215,9 +217,9 @@ module apc_prefetch
       hint <= hint_next;
     end
 
-    // The top slot is only kept when the hint taken on this edge stays in
-    // the slots beside a full queue. Otherwise a full queue loses the hint
-    // that sorts last, which the moves have put in the top slot.
+    // The top slot is only needed while a full queue sits beside the hint
+    // taken on this edge. Otherwise a full queue drops the hint that sorts
+    // last, which the moves have put in the top slot.
     if (slot == TOP) begin : g_top_valid
       logic valid;
 

@@ -28,6 +28,8 @@ module apc_release
   localparam int DEPTH = REL_QUEUE_DEPTH;
 
   // Port register
+  // The pins go straight into flops, and the ready shown in the same cycle
+  // qualifies the valid.
   logic                  port_offered;
   logic                  port_ready_shown;
   logic [FRAME_BITS-1:0] port_frame;

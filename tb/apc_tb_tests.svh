@@ -1,0 +1,1522 @@
+// Tests of apc_tb, included in the module
+
+  // Traffic generators and set utilities
+
+  int workload_hot[$];
+  int workload_pool[64];
+  int workload_cold_percent = 30;
+  int workload_pool_percent = 10;
+  bit traffic_running = 0;
+  bit traffic_stop = 0;
+
+  function automatic int cold_key(int adapter_lo, int adapter_hi);
+    int adapter;
+    int page;
+    do begin
+      adapter = random_in(adapter_lo, adapter_hi);
+      page = int'($urandom_range(4095));
+    end while (set_of(9'(adapter), 12'(page)) >= 8'h70);
+    return adapter << 12 | page;
+  endfunction
+
+  // One lookup of a new key, a recently used key or a key that hints also name
+  function automatic int push_workload_lookup(int adapter_hi);
+    int key;
+    int pick;
+    pick = int'($urandom_range(99));
+    if (pick < workload_cold_percent || workload_hot.size() < 16) begin
+      key = cold_key(0, adapter_hi);
+      workload_hot.push_back(key);
+      if (workload_hot.size() > 300) void'(workload_hot.pop_front());
+    end else if (pick < 100 - workload_pool_percent) begin
+      key = workload_hot[$urandom_range(workload_hot.size() - 1)];
+    end else begin
+      key = workload_pool[$urandom_range(63)];
+    end
+    return push_lookup(key >> 12, key & 12'hFFF);
+  endfunction
+
+  // Hints name pages of adapters 16 to 19, whose sets 0x70 to 0x7F no other traffic uses
+  task automatic setup_workload_adapters(int adapters);
+    for (int a = 0; a < adapters; a++) write_desc(a, 32'h0010_0000 * (a + 1), a % 3, a % 4);
+    for (int a = 16; a < 20; a++) write_desc(a, 32'h0400_0000 + 32'h0010_0000 * a, 0, a % 4);
+    for (int i = 0; i < 64; i++) begin
+      int adapter;
+      adapter = 16 + i % 4;
+      workload_pool[i] = adapter << 12 | int'(page_in_set(9'(adapter), 7'h70 + i % 16, 5'(i / 4)));
+    end
+  endtask
+
+  function automatic void push_pool_hint();
+    int key;
+    key = workload_pool[$urandom_range(63)];
+    push_hint(int'(step_now) + random_in(0, 30), (key >> 12) % 4, key >> 12, key & 12'hFFF);
+  endfunction
+
+  // Random mixed traffic until traffic_stop, at about one request a cycle
+  task automatic background_traffic(int adapter_hi, int hint_percent, int config_percent);
+    traffic_running = 1;
+    while (!traffic_stop) begin
+      if (req_queue.size() < 4) begin
+        if (chance(config_percent)) push_random_config(adapter_hi);
+        else void'(push_workload_lookup(adapter_hi));
+      end
+      if (held.size() > 60 || (held.size() > 0 && chance(35))) release_oldest();
+      if (chance(hint_percent) && hint_queue.size() < 4) push_pool_hint();
+      if (chance(6)) step_now++;
+      tick(1);
+    end
+    traffic_running = 0;
+  endtask
+
+  task automatic stop_traffic();
+    traffic_stop = 1;
+    while (traffic_running) tick(1);
+    traffic_stop = 0;
+  endtask
+
+  // Configuration accesses, mostly harmless to the traffic around them
+  function automatic void push_random_config(int adapter_hi);
+    int pick;
+    int adapter;
+    pick = int'($urandom_range(99));
+    adapter = random_in(0, adapter_hi);
+    if (pick < 15) void'(push_cfg_write(adapter * 4 + random_in(0, 1), int'($urandom_range(16'h00FF))));
+    else if (pick < 22) void'(push_cfg_write(adapter * 4 + 2, (adapter % 3) << 4 | adapter % 4 | int'($urandom_range(255)) << 8));
+    else if (pick < 25) void'(push_cfg_write(adapter * 4 + 3, 1));
+    else if (pick < 35) void'(push_cfg_write(REG_QUOTA + random_in(0, 15), random_in(0, 12)));
+    else if (pick < 40) void'(push_cfg_write(REG_INUSE + random_in(0, 19), 1));
+    else if (pick < 60) void'(push_cfg_read(random_in(0, 12'h7FF)));
+    else if (pick < 70) void'(push_cfg_read(REG_QUOTA + random_in(0, 31)));
+    else if (pick < 85) void'(push_cfg_read(REG_STALE_CPL + random_in(0, 3)));
+    else if (pick < 92) void'(push_cfg_read(random_in(12'h824, 12'hFFF)));
+    else if (pick < 96) void'(push_cfg_write(random_in(12'h824, 12'hFFF), 1));
+    else void'(push_reserved(int'($urandom)));
+  endfunction
+
+  // Eight keys of one set, looked up in way order into an empty set and filled
+  task automatic fill_set(int adapter, int set, int first, output int frames[8]);
+    outcome_t o;
+    for (int w = 0; w < 8; w++) begin
+      lookup(adapter, int'(page_in_set(9'(adapter), set, 5'(first + w))), o);
+      frames[w] = o.frame;
+      if (o.status != MISS_FILLING || o.frame != set * 8 + w)
+        fail($sformatf("filling set 0x%02h: lookup %0d answered %s frame 0x%03h, expected a miss on way %0d", set, w,
+                       status_name(o.status), o.frame, w));
+    end
+  endtask
+
+  // A set with no valid way, as the model sees it, starting the search at from
+  function automatic int empty_set(int from);
+    for (int i = 0; i < 128; i++) begin
+      int set;
+      bit used;
+      set = (from + i) % 112;
+      used = 0;
+      for (int w = 0; w < 8; w++) used |= model.tag_valid[set * 8 + w];
+      if (!used) return set;
+    end
+    fail("bench error: no empty set left");
+    return 0;
+  endfunction
+
+  task automatic wait_descriptor_at(bit [43:0] address, output desc_obs d);
+    int guard;
+    guard = 0;
+    d = null;
+    while (d == null) begin
+      foreach (dma_open[i]) if (dma_open[i].address == address && !dma_open[i].cpl_sent) d = dma_open[i];
+      if (d != null) break;
+      tick(1);
+      guard++;
+      if (guard > 5000) begin
+        fail($sformatf("no descriptor for address 0x%011h", address));
+        return;
+      end
+    end
+  endtask
+
+  function automatic int set_page(int adapter, int set, int index);
+    return int'(page_in_set(9'(adapter), set, 5'(index)));
+  endfunction
+
+  task automatic wait_time(real until_ns);
+    if (until_ns > $realtime) #(until_ns - $realtime);
+  endtask
+
+  // Idle: isolated lookups into an idle block
+
+  task automatic run_idle();
+    outcome_t o;
+    outcome_t again;
+    desc_obs d;
+    int frame;
+
+    write_desc(5, 32'h0000_1000, 0, 0);
+    write_desc(1, 32'h0004_0000, 1, 1);
+    wait_idle(10);
+    measure_latency = 1;
+
+    // adapter 5 with base 0x1000 and 4 KiB pages, page 3
+    frame = set_of(5, 3) * 8;
+    lookup(5, 3, o);
+    expect_outcome(o, MISS_FILLING, frame, "lookup (5, 3) in an empty directory");
+    wait_descriptor(frame, d);
+    if (d != null) begin
+      if (d.address != 44'h000_0100_3000 || d.length != 4096)
+        fail($sformatf("descriptor of (5, 3): address 0x%011h length %0d, expected 0x1003000 and 4096", d.address, d.length));
+    end
+    complete_frame(frame);
+    tick(30);
+    lookup(5, 3, again);
+    expect_outcome(again, HIT_READY, frame, "second lookup of (5, 3)");
+    expect_equal(pins_on(frame), 2, "pins held on the frame of (5, 3)");
+    tick(20);
+
+    // misses, hits while filling and hits once ready
+    dma_hold = 1;
+    for (int i = 0; i < 8; i++) begin
+      int page;
+      page = 12'h100 + 37 * i;
+      lookup(1, page, o);
+      expect_outcome(o, MISS_FILLING, -1, "isolated miss");
+      tick(20);
+      lookup(1, page, again);
+      expect_outcome(again, HIT_FILLING, o.frame, "isolated hit while filling");
+      tick(20);
+      complete_frame(o.frame);
+      tick(30);
+      lookup(1, page, again);
+      expect_outcome(again, HIT_READY, o.frame, "isolated hit when ready");
+      tick(20);
+    end
+    dma_hold = 0;
+    measure_latency = 0;
+    $display("FIGURE idle_latency_cycles %0d", latency_worst);
+    if (latency_samples < 20) fail($sformatf("only %0d isolated lookups were timed", latency_samples));
+  endtask
+
+  // Burst: eight lookups on consecutive cycles
+
+  task automatic burst_of(int pages[8], output real rate);
+    int tickets[8];
+    outcome_t o;
+    wait_idle(10);
+    foreach (tickets[i]) tickets[i] = push_lookup(2, pages[i]);
+    foreach (tickets[i]) wait_outcome(tickets[i], o);
+    rate = 8.0 / real'(ticket_cycle[tickets[7]] - ticket_cycle[tickets[0]] + 1);
+  endtask
+
+  task automatic run_burst();
+    int pages[8];
+    real rate;
+    real worst;
+    write_desc(2, 32'h0020_0000, 0, 2);
+    for (int i = 0; i < 8; i++) void'(push_lookup(2, 12'h040 + i));
+    wait_idle(10);
+    wait_fills_done();
+
+    worst = 1.0;
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 8; i++) pages[i] = 12'h040 + i;
+      burst_of(pages, rate);
+      if (rate < worst) worst = rate;
+      for (int i = 0; i < 8; i++) pages[i] = 12'h200 + 64 * round + 5 * i;
+      burst_of(pages, rate);
+      if (rate < worst) worst = rate;
+      for (int i = 0; i < 8; i++) pages[i] = i % 2 == 0 ? 12'h040 + i : 12'h600 + 64 * round + i;
+      burst_of(pages, rate);
+      if (rate < worst) worst = rate;
+      // four misses into one set
+      for (int i = 0; i < 8; i++) pages[i] = i < 4 ? set_page(2, 7'h11 + round, 4 * round + i) : 12'h040 + i;
+      burst_of(pages, rate);
+      if (rate < worst) worst = rate;
+      wait_fills_done();
+      release_all();
+    end
+    $display("FIGURE burst_lookups_per_cycle %0.3f", worst);
+  endtask
+
+  // Workload: sustained traffic, also the activity for power
+
+  task automatic run_workload();
+    int start_requests;
+    int start_releases;
+    int start_lookups;
+    int start_misses;
+    real lookups_rate;
+    real releases_rate;
+    real miss_fraction;
+    int window;
+
+    setup_workload_adapters(16);
+    dma_latency_min = 10;
+    dma_latency_max = 60;
+    desc_ready_pct = 90;
+    query_pct = 30;
+    dma_stale_pm = 2;
+
+    // fill most of the directory first
+    workload_cold_percent = 100;
+    workload_pool_percent = 0;
+    for (int i = 0; i < 800; i++) begin
+      void'(push_workload_lookup(15));
+      if (held.size() > 100) release_oldest();
+      tick(1);
+      while (req_queue.size() > 8) tick(1);
+    end
+    wait_idle(20);
+
+    // one lookup and one release offered every two cycles
+    workload_cold_percent = 30;
+    workload_pool_percent = 10;
+    window = 3200;
+    start_requests = 0;
+    start_releases = 0;
+    start_lookups = 0;
+    start_misses = 0;
+    for (int c = 0; c < window + 800; c++) begin
+      if (c == 400) begin
+        start_requests = req_count;
+        start_releases = rel_count;
+        start_lookups = model.lookups_done;
+        start_misses = model.misses_done;
+      end
+      if (c == 400 + window) begin
+        lookups_rate = real'(req_count - start_requests) / real'(window);
+        releases_rate = real'(rel_count - start_releases) / real'(window);
+        miss_fraction = real'(model.misses_done - start_misses) / real'(model.lookups_done - start_lookups);
+      end
+      if (c % 2 == 0) void'(push_workload_lookup(15));
+      else release_oldest();
+      if (chance(8)) push_pool_hint();
+      if (c % 16 == 0) step_now++;
+      tick(1);
+    end
+    $display("FIGURE lookups_per_cycle %0.4f", lookups_rate);
+    $display("FIGURE releases_per_cycle %0.4f", releases_rate);
+    $display("FIGURE workload_miss_fraction %0.3f", miss_fraction);
+    if (miss_fraction < 0.2) fail($sformatf("the workload had only %0.3f misses", miss_fraction));
+    query_pct = 0;
+    dma_stale_pm = 0;
+  endtask
+
+  // Hazards: requests that meet on one set, frame, tag or descriptor word
+
+  task automatic run_hazards();
+    outcome_t first;
+    outcome_t second;
+    outcome_t o;
+    desc_obs d1;
+    desc_obs d2;
+    int frames[8];
+    int set;
+    int frame;
+    int t1;
+    int t2;
+    bit [15:0] value;
+
+    write_desc(3, 32'h0030_0000, 0, 3);
+    write_desc(6, 32'h0060_0000, 0, 6);
+    write_desc(7, 32'h0070_0000, 0, 7);
+    write_desc(8, 32'h0080_0000, 0, 8);
+    wait_idle(10);
+    model.strict_tags = 1;
+    dma_hold = 1;
+
+    // a miss and a lookup of the same key in consecutive cycles
+    t1 = push_lookup(3, 12'h011);
+    t2 = push_lookup(3, 12'h011);
+    wait_outcome(t1, first);
+    wait_outcome(t2, second);
+    expect_outcome(first, MISS_FILLING, -1, "miss");
+    expect_outcome(second, HIT_FILLING, first.frame, "lookup right behind a miss of its key");
+    expect_equal(int'(ticket_cycle[t2] - ticket_cycle[t1]), 1, "cycles between the two requests");
+
+    // two misses in one empty set in consecutive cycles
+    set = empty_set(7'h25);
+    t1 = push_lookup(3, set_page(3, set, 1));
+    t2 = push_lookup(3, set_page(3, set, 2));
+    wait_outcome(t1, first);
+    wait_outcome(t2, second);
+    expect_outcome(first, MISS_FILLING, set * 8, "first miss into an empty set");
+    expect_outcome(second, MISS_FILLING, set * 8 + 1, "second miss into the same set a cycle later");
+
+    // two misses in different sets in consecutive cycles take different fill tags
+    set = empty_set(7'h31);
+    t1 = push_lookup(3, set_page(3, set, 0));
+    t2 = push_lookup(3, set_page(3, empty_set(set + 1), 0));
+    wait_outcome(t1, first);
+    wait_outcome(t2, second);
+    wait_descriptor(first.frame, d1);
+    wait_descriptor(second.frame, d2);
+    if (d1 != null && d2 != null) begin
+      if (d1.tag == d2.tag) fail($sformatf("misses in consecutive cycles both took fill tag %0d", d1.tag));
+    end
+    dma_hold = 0;
+    wait_fills_done();
+    model.strict_tags = 0;
+    release_all();
+
+    // a release and a lookup of the same frame, one cycle apart and in one cycle
+    set = empty_set(7'h41);
+    fill_set(3, set, 0, frames);
+    wait_fills_done();
+    frame = set * 8 + 3;
+    release_frame(frame);
+    tick(1);
+    void'(push_lookup(3, set_page(3, set, 3)));
+    wait_idle(REL_SETTLE);
+    lookup(3, set_page(3, set, 20), o);
+    expect_outcome(o, RETRY, -1, "miss into a set whose eight ways are pinned, after release then lookup");
+    release_frame(frame);
+    void'(push_lookup(3, set_page(3, set, 3)));
+    wait_idle(REL_SETTLE);
+    lookup(3, set_page(3, set, 21), o);
+    expect_outcome(o, RETRY, -1, "miss into a set whose eight ways are pinned, after release and lookup together");
+
+    // a release that travels with a lookup of another way of its set
+    release_frame(frame);
+    void'(push_lookup(3, set_page(3, set, 4)));
+    wait_idle(REL_SETTLE);
+    lookup(3, set_page(3, set, 22), o);
+    expect_outcome(o, MISS_FILLING, frame, "miss after the last pin of way 3 went with a lookup of way 4");
+    cfg_read(REG_REL_UNDERFLOW, value);
+    expect_equal(int'(value), 0, "REL_UNDERFLOW after releases that met lookups");
+    wait_fills_done();
+    release_all();
+
+    // descriptor writes to adapters 6 and 7, one SRAM word, in consecutive cycles
+    void'(push_cfg_write(6 * 4 + 0, 16'h1234));
+    void'(push_cfg_write(7 * 4 + 0, 16'h5678));
+    void'(push_cfg_write(6 * 4 + 1, 16'h0001));
+    void'(push_cfg_write(7 * 4 + 1, 16'h0002));
+    void'(push_cfg_write(6 * 4 + 2, 16'h0019));
+    void'(push_cfg_write(7 * 4 + 2, 16'h002A));
+    void'(push_cfg_write(6 * 4 + 3, 16'h0001));
+    void'(push_cfg_write(7 * 4 + 3, 16'h0001));
+    for (int q = 0; q < 4; q++) begin
+      void'(push_cfg_read(6 * 4 + q));
+      void'(push_cfg_read(7 * 4 + q));
+    end
+    t1 = push_lookup(6, 12'h123);
+    t2 = push_lookup(7, 12'h456);
+    wait_outcome(t1, first);
+    wait_outcome(t2, second);
+    expect_outcome(first, MISS_FILLING, -1, "lookup with the rewritten descriptor of adapter 6");
+    expect_outcome(second, MISS_FILLING, -1, "lookup with the rewritten descriptor of adapter 7");
+    wait_descriptor(first.frame, d1);
+    wait_descriptor(second.frame, d2);
+    if (d1 != null && d2 != null) begin
+      if (d1.address != hbm_address(32'h0001_1234, 12'h123, 3'd1))
+        fail($sformatf("adapter 6 after back-to-back writes: address 0x%011h", d1.address));
+      if (d2.address != hbm_address(32'h0002_5678, 12'h456, 3'd2))
+        fail($sformatf("adapter 7 after back-to-back writes: address 0x%011h", d2.address));
+    end
+
+    // a lookup in the cycle right after a write of its adapter's descriptor
+    void'(push_cfg_write(6 * 4 + 0, 16'h4321));
+    t1 = push_lookup(6, 12'h123);
+    void'(push_cfg_write(7 * 4 + 2, 16'h000B));
+    t2 = push_lookup(7, 12'h456);
+    wait_outcome(t1, first);
+    wait_outcome(t2, second);
+    expect_outcome(first, MISS_FILLING, -1, "lookup right behind a base write of its adapter");
+    expect_outcome(second, MISS_FILLING, -1, "lookup right behind a size write of its adapter");
+    wait_descriptor(first.frame, d1);
+    wait_descriptor(second.frame, d2);
+    if (d1 != null && d2 != null) begin
+      if (d1.address != hbm_address(32'h0001_4321, 12'h123, 3'd1))
+        fail($sformatf("lookup behind a base write used address 0x%011h", d1.address));
+      if (d2.length != 4096 || d2.tenant != 11)
+        fail($sformatf("lookup behind a size write got length %0d tenant %0d", d2.length, d2.tenant));
+    end
+    wait_fills_done();
+    release_all();
+
+    releases_with_refused_lookups();
+    cleared_bits_forwarded();
+    miss_release_stream();
+  endtask
+
+  // Releases that travel with a lookup answering RETRY or ERROR still apply.
+  // Coalescing depends on when the release reaches its queue, so each case is
+  // tried with the lookup zero, one and two cycles behind the release.
+  task automatic releases_with_refused_lookups();
+    int frames[8];
+    int set;
+    int extra;
+    int victims[6];
+    outcome_t o;
+
+    set = empty_set(7'h08);
+    dma_hold = 1;
+    fill_set(3, set, 0, frames);
+    for (int w = 0; w < 8; w++) complete_frame(frames[w], w == 3);
+    dma_hold = 0;
+    tick(30);
+
+    // way 1 at 255 pins answers RETRY, way 3 failed with a pin answers ERROR
+    for (int i = 1; i < 255; i++) void'(push_lookup(3, set_page(3, set, 1)));
+    wait_idle(10);
+    victims = '{0, 2, 4, 5, 6, 7};
+    extra = 8;
+    for (int i = 0; i < 6; i++) begin
+      release_frame(frames[victims[i]]);
+      tick(i % 3);
+      void'(push_lookup(3, set_page(3, set, i < 3 ? 1 : 3)));
+      wait_idle(REL_SETTLE);
+      lookup(3, set_page(3, set, extra), o);
+      expect_outcome(o, MISS_FILLING, frames[victims[i]],
+                     $sformatf("miss after a release that met a lookup answering %s", i < 3 ? "RETRY" : "ERROR"));
+      extra++;
+    end
+    wait_fills_done();
+    release_all();
+  endtask
+
+  // An allocation clears the filled and failed bits of its frame, and the next lookup sees that
+  task automatic cleared_bits_forwarded();
+    int frames[8];
+    int set;
+    int t1;
+    int t2;
+    outcome_t first;
+    outcome_t second;
+
+    // eviction of a filled frame, then a lookup of the new key in the next cycle
+    set = empty_set(7'h18);
+    fill_set(3, set, 0, frames);
+    wait_fills_done();
+    release_all();
+    t1 = push_lookup(3, set_page(3, set, 9));
+    t2 = push_lookup(3, set_page(3, set, 9));
+    query_list0.push_back(frames[0]);
+    wait_outcome(t1, first);
+    wait_outcome(t2, second);
+    expect_outcome(first, MISS_FILLING, frames[0], "miss that evicts a filled frame");
+    expect_outcome(second, HIT_FILLING, frames[0], "lookup right behind a miss that evicted a filled frame");
+    query_list1.push_back(frames[0]);
+    wait_fills_done();
+    release_all();
+
+    // refill of a failed page, then a lookup of the same key in the next cycle
+    set = empty_set(set + 1);
+    dma_hold = 1;
+    fill_set(3, set, 0, frames);
+    for (int w = 0; w < 8; w++) complete_frame(frames[w], w == 6);
+    dma_hold = 0;
+    tick(30);
+    release_all();
+    t1 = push_lookup(3, set_page(3, set, 6));
+    t2 = push_lookup(3, set_page(3, set, 6));
+    wait_outcome(t1, first);
+    wait_outcome(t2, second);
+    expect_outcome(first, MISS_FILLING, frames[6], "refill of a failed page");
+    expect_outcome(second, HIT_FILLING, frames[6], "lookup right behind the refill of a failed page");
+    query_list0.push_back(frames[6]);
+    wait_fills_done();
+    release_all();
+  endtask
+
+  // Misses back to back with releases queued: two lookups and two releases every four cycles
+  task automatic miss_release_stream();
+    int first_ticket;
+    int first_release;
+    real lookups_rate;
+    real releases_rate;
+    outcome_t o;
+
+    dma_latency_min = 4;
+    dma_latency_max = 12;
+    for (int i = 0; i < 64; i++) void'(push_lookup(8, set_page(8, 7'h50 + i % 32, i / 32)));
+    wait_idle(10);
+    wait_fills_done();
+
+    first_ticket = next_ticket;
+    first_release = rel_log.size();
+    for (int i = 0; i < 64; i++) begin
+      void'(push_lookup(8, set_page(8, i, 10)));
+      release_oldest();
+    end
+    wait_idle(REL_SETTLE);
+    for (int i = 0; i < 64; i++) begin
+      wait_outcome(first_ticket + i, o);
+      expect_outcome(o, MISS_FILLING, -1, "miss in a stream with releases queued");
+    end
+    lookups_rate = 47.0 / real'(ticket_cycle[first_ticket + 63] - ticket_cycle[first_ticket + 16]);
+    releases_rate = 47.0 / real'(rel_log[first_release + 63] - rel_log[first_release + 16]);
+    $display("misses with releases queued: %0.3f lookups and %0.3f releases per cycle", lookups_rate, releases_rate);
+    if (lookups_rate < 0.45 || releases_rate < 0.45)
+      fail($sformatf("misses with releases queued ran at %0.3f lookups and %0.3f releases per cycle, expected 0.5 each",
+                     lookups_rate, releases_rate));
+    dma_latency_min = 8;
+    dma_latency_max = 40;
+    wait_fills_done();
+    release_all();
+  endtask
+
+  // Limits: fill tags, pins, ages and invalid requests
+
+  task automatic run_limits();
+    outcome_t o;
+    bit [15:0] value;
+    int frames[8];
+    int set;
+    int frame;
+    int failed_frame;
+    int tickets[64];
+    int misses[64];
+
+    write_desc(4, 32'h0040_0000, 0, 4);
+    write_desc(9, 32'h0090_0000, 0, 5);
+    write_desc(301, 32'h0301_0000, 0, 0, 0);
+
+    // requests that answer with an error
+    lookup(300, 5, o);
+    expect_outcome(o, ERROR, -1, "lookup of an adapter never written");
+    lookup(301, 5, o);
+    expect_outcome(o, ERROR, -1, "lookup of an adapter whose valid bit is 0");
+    begin
+      int t;
+      t = push_reserved(32'h0F0F_0F0F);
+      wait_outcome(t, o);
+      expect_outcome(o, ERROR, -1, "reserved opcode");
+    end
+    cfg_read(12'h824, value);
+    cfg_read(12'hFFF, value);
+    cfg_write(12'h830, 1);
+    cfg_write(12'h9AB, 1);
+    for (int address = REG_INUSE; address <= REG_FILLS; address++) begin
+      if (address == REG_INUSE || address == REG_INUSE + 15 || address >= REG_STALE_CPL) cfg_write(address, 16'h00FF);
+    end
+
+    // reserved descriptor bits are dropped and the version is read only
+    cfg_write(4 * 4 + 2, 16'hFF8F);
+    cfg_write(4 * 4 + 3, 16'hFFFF);
+    for (int q = 0; q < 4; q++) cfg_read(4 * 4 + q, value);
+    cfg_write(4 * 4 + 2, 16'h0004);
+    cfg_write(REG_QUOTA + 15, 16'h01FF);
+    cfg_read(REG_QUOTA + 15, value);
+    cfg_write(REG_QUOTA + 15, 8);
+
+    // pins saturate at 255
+    lookup(4, 12'h010, o);
+    frame = o.frame;
+    complete_frame(frame);
+    tick(30);
+    for (int i = 1; i < 255; i++) void'(push_lookup(4, 12'h010));
+    wait_idle(10);
+    expect_equal(pins_on(frame), 255, "pins held after 255 lookups");
+    lookup(4, 12'h010, o);
+    expect_outcome(o, RETRY, -1, "lookup of a frame with 255 pins");
+    release_frame(frame);
+    wait_idle(REL_SETTLE);
+    lookup(4, 12'h010, o);
+    expect_outcome(o, HIT_READY, frame, "lookup once one of 255 pins was released");
+    lookup(4, 12'h010, o);
+    expect_outcome(o, RETRY, -1, "lookup of a frame back at 255 pins");
+    release_all();
+
+    // a miss into a set whose eight ways are pinned retries
+    set = empty_set(7'h12);
+    fill_set(4, set, 0, frames);
+    wait_fills_done();
+    lookup(4, set_page(4, set, 9), o);
+    expect_outcome(o, RETRY, -1, "miss into eight pinned ways");
+    release_frame(set * 8 + 5);
+    wait_idle(REL_SETTLE);
+    lookup(4, set_page(4, set, 9), o);
+    expect_outcome(o, MISS_FILLING, set * 8 + 5, "miss once way 5 lost its pin");
+    wait_fills_done();
+    release_all();
+
+    // ages saturate at 255, and equal ages go to the lower way
+    set = empty_set(7'h13);
+    fill_set(4, set, 0, frames);
+    wait_fills_done();
+    release_all();
+    for (int i = 0; i < 7; i++) begin
+      lookup(4, set_page(4, set, (i + 3) % 7), o);
+      release_oldest();
+    end
+    for (int i = 0; i < 260; i++) begin
+      void'(push_lookup(4, set_page(4, set, 7)));
+      if (held.size() > 0) release_oldest();
+      tick(1);
+    end
+    wait_idle(REL_SETTLE);
+    release_all();
+    lookup(4, set_page(4, set, 12), o);
+    expect_outcome(o, MISS_FILLING, set * 8, "miss once the ages of ways 0 to 6 all reached 255");
+    wait_fills_done();
+    release_all();
+
+    // a failed page whose pins are gone
+    dma_hold = 1;
+    lookup(9, 12'h020, o);
+    failed_frame = o.frame;
+    complete_frame(failed_frame, 1);
+    dma_hold = 0;
+    tick(30);
+    release_frame(failed_frame);
+    wait_idle(REL_SETTLE);
+
+    // every fill tag in use: the 65th miss and the refill of the failed page retry
+    dma_hold = 1;
+    model.strict_tags = 1;
+    for (int i = 0; i < 64; i++) tickets[i] = push_lookup(9, set_page(9, 7'h40 + i, 1));
+    for (int i = 0; i < 64; i++) begin
+      wait_outcome(tickets[i], o);
+      expect_outcome(o, MISS_FILLING, -1, $sformatf("miss %0d of 64", i + 1));
+      misses[i] = o.frame;
+    end
+    wait_idle(30);
+    cfg_read(REG_FILLS, value);
+    expect_equal(int'(value[6:0]), 64, "FILLS with every fill tag in use");
+    lookup(9, set_page(9, 7'h30, 1), o);
+    expect_outcome(o, RETRY, -1, "the 65th outstanding miss");
+    lookup(9, 12'h020, o);
+    expect_outcome(o, RETRY, -1, "refill of a failed page with no fill tag free");
+    complete_frame(misses[17]);
+    tick(30);
+    lookup(9, 12'h020, o);
+    expect_outcome(o, MISS_FILLING, failed_frame, "refill of the failed page once a fill tag was free");
+    lookup(9, set_page(9, 7'h30, 1), o);
+    expect_outcome(o, RETRY, -1, "a miss with every fill tag in use again");
+    dma_hold = 0;
+    wait_fills_done();
+    model.strict_tags = 0;
+    release_all();
+
+    // a release of a frame with no pins
+    rel_queue.push_back(set * 8 + 3);
+    wait_idle(REL_SETTLE);
+    cfg_read(REG_REL_UNDERFLOW, value);
+    expect_equal(int'(value), 1, "REL_UNDERFLOW after one release of an unpinned frame");
+  endtask
+
+  // Errors: failed fills, stale completions and descriptor versions
+
+  task automatic run_errors();
+    outcome_t o;
+    bit [15:0] value;
+    int frames[8];
+    int frame;
+    int old_frame;
+    int set;
+    desc_obs d;
+    int stale_sent;
+
+    write_desc(10, 32'h00A0_0000, 0, 1);
+    write_desc(11, 32'h00B0_0000, 1, 2);
+
+    // an error completion shows as failed on both query ports
+    dma_hold = 1;
+    lookup(10, 12'h001, o);
+    frame = o.frame;
+    wait_descriptor(frame, d);
+    if (d == null) return;
+    d.error_wanted = 1;
+    d.release_now = 1;
+    dma_hold = 0;
+    for (int i = 0; i < 40; i++) begin
+      query_list0.push_back(frame);
+      query_list1.push_back(frame);
+      tick(1);
+    end
+    tick(10);
+
+    // a failed page that still holds a pin answers error and takes none
+    lookup(10, 12'h001, o);
+    expect_outcome(o, ERROR, -1, "lookup of a failed page with a pin held");
+    expect_equal(pins_on(frame), 1, "pins held on the failed frame");
+
+    // once the pin is released the page is fetched again into the same frame
+    release_frame(frame);
+    wait_idle(REL_SETTLE);
+    lookup(10, 12'h001, o);
+    expect_outcome(o, MISS_FILLING, frame, "lookup of a failed page with no pins");
+    query_list0.push_back(frame);
+    tick(4);
+    complete_frame(frame);
+    tick(30);
+    lookup(10, 12'h001, o);
+    expect_outcome(o, HIT_READY, frame, "lookup after the refill completed");
+    query_list1.push_back(frame);
+    tick(4);
+    release_all();
+
+    // a failed way with no pins goes before the oldest ready way
+    set = empty_set(7'h2C);
+    dma_hold = 1;
+    fill_set(11, set, 0, frames);
+    for (int w = 0; w < 8; w++) complete_frame(frames[w], w == 5);
+    dma_hold = 0;
+    tick(30);
+    release_all();
+    lookup(11, set_page(11, set, 8), o);
+    expect_outcome(o, MISS_FILLING, set * 8 + 5, "miss with a failed unpinned way in the set");
+    wait_fills_done();
+    release_all();
+
+    // a failed way that still holds a pin is not a victim
+    set = empty_set(set + 1);
+    dma_hold = 1;
+    fill_set(11, set, 0, frames);
+    for (int w = 0; w < 8; w++) complete_frame(frames[w], w == 0);
+    dma_hold = 0;
+    tick(30);
+    for (int w = 1; w < 8; w++) release_frame(frames[w]);
+    wait_idle(REL_SETTLE);
+    lookup(11, set_page(11, set, 8), o);
+    expect_outcome(o, MISS_FILLING, set * 8 + 1, "miss with a failed pinned way 0 in the set");
+    wait_fills_done();
+    release_all();
+
+    // stale completions are dropped and counted
+    dma_hold = 1;
+    stale_sent = 0;
+    for (int i = 0; i < 4; i++) void'(push_lookup(10, 12'h100 + i));
+    wait_idle(30);
+    foreach (dma_open[i]) begin
+      stale_queue.push_back(dma_open[i]);
+      stale_gen_queue.push_back(!dma_open[i].gen);
+      stale_sent++;
+    end
+    tick(40);
+    dma_hold = 0;
+    wait_fills_done();
+    foreach (recent_done[i]) begin
+      if (i < 3 && model.repeat_is_stale(recent_done[i])) begin
+        stale_queue.push_back(recent_done[i]);
+        stale_gen_queue.push_back(recent_done[i].gen);
+        stale_sent++;
+      end
+    end
+    tick(40);
+    cfg_read(REG_STALE_CPL, value);
+    expect_equal(int'(value), stale_sent, "STALE_CPL after stale completions");
+    for (int i = 0; i < 4; i++) begin
+      lookup(10, 12'h100 + i, o);
+      expect_outcome(o, HIT_READY, -1, "lookup of a page whose fill saw stale completions");
+    end
+    release_all();
+
+    // a descriptor rewrite makes the adapter's old pages miss
+    lookup(10, 12'h050, o);
+    old_frame = o.frame;
+    complete_frame(old_frame);
+    tick(30);
+    lookup(10, 12'h050, o);
+    expect_outcome(o, HIT_READY, old_frame, "lookup before the rewrite");
+    release_frame(old_frame);
+    cfg_write(10 * 4 + 0, 16'h0777);
+    lookup(10, 12'h050, o);
+    expect_outcome(o, MISS_FILLING, -1, "lookup of an old page after its descriptor was rewritten");
+    if (o.frame == old_frame) fail("the rewritten descriptor's page was found in its old frame");
+    wait_descriptor(o.frame, d);
+    if (d != null) begin
+      if (d.address != hbm_address(32'h00A0_0777, 12'h050, 3'd0))
+        fail($sformatf("page fetched again from 0x%011h, not from the new base", d.address));
+    end
+    cfg_read(10 * 4 + 3, value);
+    query_list0.push_back(old_frame);
+    tick(4);
+    wait_fills_done();
+    release_all();
+
+    // an error completion of a prefetch returns its quota
+    model.exact_prefetch = 1;
+    dma_hold = 1;
+    push_hint(int'(step_now) + 4, 1, 10, 12'h077);
+    wait_descriptor_at(hbm_address(32'h00A0_0777, 12'h077, 3'd0), d);
+    if (d == null) return;
+    frame = d.frame;
+    wait_idle(10);
+    model.inuse_exact = 1;
+    model.inuse_expect[1] = 1;
+    cfg_read(REG_INUSE + 1, value);
+    complete_frame(frame, 1);
+    tick(30);
+    model.inuse_expect[1] = 0;
+    cfg_read(REG_INUSE + 1, value);
+    model.inuse_exact = 0;
+    dma_hold = 0;
+    query_list0.push_back(frame);
+    tick(4);
+    lookup(10, 12'h077, o);
+    expect_outcome(o, MISS_FILLING, frame, "demand lookup of a page whose prefetch failed");
+    wait_fills_done();
+    model.exact_prefetch = 0;
+    release_all();
+  endtask
+
+  // Prefetch: hint order, queue depth, quotas and late hints
+
+  typedef struct {
+    bit [15:0] step;
+    int page;
+  } queued_hint_t;
+
+  // The hint queue as the specification orders it, with a given depth
+  function automatic int insert_hint(ref queued_hint_t queue[$], input queued_hint_t hint, input int depth);
+    int place;
+    place = queue.size();
+    for (int i = 0; i < queue.size(); i++) begin
+      if (step_earlier(hint.step, queue[i].step)) begin
+        place = i;
+        break;
+      end
+    end
+    if (queue.size() < depth) begin
+      queue.insert(place, hint);
+      return 0;
+    end
+    if (place < queue.size()) begin
+      queue.insert(place, hint);
+      void'(queue.pop_back());
+    end
+    return 1;
+  endfunction
+
+  task automatic run_prefetch();
+    outcome_t o;
+    bit [15:0] value;
+    queued_hint_t arrivals[$];
+    queued_hint_t queue[$];
+    queued_hint_t extra;
+    int order[60];
+    int depth;
+    int drops;
+    int mark;
+    int frames[8];
+    int set;
+    int count2;
+    int count3;
+    int frame;
+    desc_obs d;
+
+    model.exact_prefetch = 1;
+    for (int a = 20; a < 28; a++) write_desc(a, 32'h0200_0000 + 32'h0001_0000 * (a - 20), 0, a - 20);
+    write_desc(1, 32'h0004_0000, 0, 9);
+
+    // tenant 0 is held at a quota of 0 while its hints queue up
+    cfg_write(REG_QUOTA + 0, 0);
+    step_now = 16'hFF00;
+    lookup(1, 12'h001, o);
+    wait_fills_done();
+
+    // sixty hints in shuffled order, their steps running across the wrap from 0xFFFF to 0
+    for (int i = 0; i < 60; i++) order[i] = i;
+    for (int i = 59; i > 0; i--) begin
+      int j;
+      int swap;
+      j = random_in(0, i);
+      swap = order[i];
+      order[i] = order[j];
+      order[j] = swap;
+    end
+    for (int i = 0; i < 60; i++) begin
+      queued_hint_t hint;
+      hint.step = 16'hFF80 + 16'(4 * order[i]);
+      hint.page = 1 + order[i];
+      arrivals.push_back(hint);
+      push_hint(int'(hint.step), 0, 20, hint.page);
+    end
+    wait_idle(30);
+    cfg_read(REG_HINT_DROP, value);
+    depth = 60 - int'(value);
+    $display("prefetch queue depth %0d (from %0d hints dropped out of 60)", depth, value);
+    if (depth < 24 || depth > 48) fail($sformatf("prefetch queue holds %0d hints, outside 24 to 48", depth));
+    drops = 0;
+    foreach (arrivals[i]) drops += insert_hint(queue, arrivals[i], depth);
+
+    // earlier than every entry, a tie with an entry, and later than the last
+    extra.step = 16'hFF7E;
+    extra.page = 100;
+    drops += insert_hint(queue, extra, depth);
+    push_hint(int'(extra.step), 0, 20, extra.page);
+    extra.step = 16'hFF94;
+    extra.page = 101;
+    drops += insert_hint(queue, extra, depth);
+    push_hint(int'(extra.step), 0, 20, extra.page);
+    extra.step = 16'h0200;
+    extra.page = 102;
+    drops += insert_hint(queue, extra, depth);
+    push_hint(int'(extra.step), 0, 20, extra.page);
+    wait_idle(30);
+    model.hint_drop_lo = drops;
+    model.hint_drop_hi = drops;
+    cfg_read(REG_HINT_DROP, value);
+
+    // open the quota and watch the prefetches leave in step order
+    dma_hold = 1;
+    mark = desc_log.size();
+    cfg_write(REG_QUOTA + 0, 255);
+    begin
+      int guard;
+      guard = 0;
+      while (desc_log.size() - mark < depth && guard < 2000) begin
+        tick(1);
+        guard++;
+      end
+    end
+    tick(30);
+    expect_equal(desc_log.size() - mark, depth, "prefetch descriptors once the quota opened");
+    for (int i = 0; i < depth && mark + i < desc_log.size(); i++) begin
+      if (desc_log[mark + i].address != hbm_address(32'h0200_0000, 12'(queue[i].page), 0))
+        fail($sformatf("prefetch %0d fetched address 0x%011h, expected page %0d (step 0x%04h)", i,
+                       desc_log[mark + i].address, queue[i].page, queue[i].step));
+    end
+    model.inuse_exact = 1;
+    model.inuse_expect[0] = depth;
+    cfg_read(REG_INUSE + 0, value);
+    dma_hold = 0;
+    wait_fills_done();
+    model.inuse_expect[0] = 0;
+    cfg_read(REG_INUSE + 0, value);
+    model.settle_hints(drops);
+
+    // hints whose step is earlier than the last demand lookup's are dropped when their turn comes
+    cfg_write(REG_QUOTA + 1, 0);
+    push_hint(16'h0100, 1, 21, 1);
+    push_hint(16'h0200, 1, 21, 2);
+    push_hint(16'hFFF0, 1, 21, 3);
+    push_hint(16'h0300, 1, 21, 4);
+    push_hint(16'h0400, 1, 21, 5);
+    wait_idle(10);
+    step_now = 16'h0250;
+    lookup(1, 12'h002, o);
+    wait_fills_done();
+    mark = desc_log.size();
+    cfg_write(REG_QUOTA + 1, 8);
+    wait_idle(40);
+    wait_fills_done();
+    expect_equal(desc_log.size() - mark, 2, "prefetches left after three late hints");
+    if (desc_log.size() - mark == 2 &&
+        (desc_log[mark].address != hbm_address(32'h0201_0000, 12'd4, 0) || desc_log[mark + 1].address != hbm_address(32'h0201_0000, 12'd5, 0)))
+      fail("the prefetches left after the late hints are not those of steps 0x0300 and 0x0400");
+    drops += 3;
+    model.settle_hints(drops);
+    cfg_read(REG_HINT_DROP, value);
+
+    // per-tenant quotas: tenant 2 may have two prefetches out, tenant 3 three
+    cfg_write(REG_QUOTA + 2, 0);
+    cfg_write(REG_QUOTA + 3, 0);
+    for (int i = 0; i < 5; i++) begin
+      push_hint(16'h0300 + 16'(2 * i), 2, 22, 12'h010 + i);
+      push_hint(16'h0301 + 16'(2 * i), 3, 23, 12'h010 + i);
+    end
+    wait_idle(10);
+    dma_hold = 1;
+    mark = desc_log.size();
+    void'(push_cfg_write(REG_QUOTA + 2, 2));
+    void'(push_cfg_write(REG_QUOTA + 3, 3));
+    wait_idle(40);
+    count2 = 0;
+    count3 = 0;
+    for (int i = mark; i < desc_log.size(); i++) begin
+      if (desc_log[i].tenant == 2) count2++;
+      if (desc_log[i].tenant == 3) count3++;
+    end
+    expect_equal(count2, 2, "prefetches of tenant 2 with a quota of 2");
+    expect_equal(count3, 3, "prefetches of tenant 3 with a quota of 3");
+    model.inuse_expect[2] = 2;
+    model.inuse_expect[3] = 3;
+    cfg_read(REG_INUSE + 2, value);
+    cfg_read(REG_INUSE + 3, value);
+    cfg_read(REG_QUOTA + 2, value);
+    cfg_read(REG_QUOTA + 3, value);
+    for (int i = mark; i < desc_log.size(); i++) begin
+      if (desc_log[i].tenant == 2) begin
+        complete_frame(desc_log[i].frame);
+        break;
+      end
+    end
+    wait_idle(40);
+    count2 = 0;
+    for (int i = mark; i < desc_log.size(); i++) if (desc_log[i].tenant == 2) count2++;
+    expect_equal(count2, 3, "prefetches of tenant 2 once one of its fills completed");
+    cfg_read(REG_INUSE + 2, value);
+    dma_hold = 0;
+    wait_fills_done();
+    wait_idle(60);
+    wait_fills_done();
+    expect_equal(desc_log.size() - mark, 10, "prefetches of tenants 2 and 3 in all");
+    model.inuse_expect[2] = 0;
+    model.inuse_expect[3] = 0;
+    cfg_read(REG_INUSE + 2, value);
+    cfg_read(REG_INUSE + 3, value);
+    model.settle_hints(drops);
+
+    // prefetch hits take no fill, return the quota at once and refresh the age of their way
+    set = empty_set(7'h5A);
+    fill_set(24, set, 0, frames);
+    wait_fills_done();
+    release_all();
+    cfg_write(REG_QUOTA + 4, 1);
+    mark = desc_log.size();
+    for (int w = 0; w < 4; w++) push_hint(16'h0500 + 16'(w), 4, 24, set_page(24, set, w));
+    wait_idle(40);
+    expect_equal(desc_log.size() - mark, 0, "descriptors from prefetches of resident pages");
+    model.inuse_expect[4] = 0;
+    cfg_read(REG_INUSE + 4, value);
+    model.settle_hints(drops);
+    for (int w = 0; w < 4; w++) model.prefetch_hit(key_of(24, 12'(set_page(24, set, w))));
+    lookup(24, set_page(24, set, 9), o);
+    expect_outcome(o, MISS_FILLING, set * 8 + 4, "miss after prefetch hits refreshed ways 0 to 3");
+    wait_fills_done();
+    release_all();
+
+    // a prefetch of an adapter with no valid descriptor errors and returns its quota
+    cfg_write(REG_QUOTA + 5, 1);
+    push_hint(16'h0600, 5, 28, 12'h001);
+    push_hint(16'h0601, 5, 25, 12'h031);
+    dma_hold = 1;
+    mark = desc_log.size();
+    wait_idle(40);
+    expect_equal(desc_log.size() - mark, 1, "descriptors from a failed prefetch and a good one of one tenant");
+    model.inuse_expect[5] = 1;
+    cfg_read(REG_INUSE + 5, value);
+    dma_hold = 0;
+    wait_fills_done();
+    model.inuse_expect[5] = 0;
+    cfg_read(REG_INUSE + 5, value);
+    model.settle_hints(drops);
+
+    // a prefetch fill carries its hint's tenant, which is the one charged
+    dma_hold = 1;
+    push_hint(16'h0602, 9, 21, 12'h061);
+    wait_descriptor_at(hbm_address(32'h0201_0000, 12'h061, 3'd0), d);
+    if (d == null) return;
+    expect_equal(int'(d.tenant), 9, "tenant of a prefetch fill whose hint names tenant 9 for adapter 21 of tenant 1");
+    wait_idle(10);
+    model.inuse_expect[9] = 1;
+    model.inuse_expect[1] = 0;
+    cfg_read(REG_INUSE + 9, value);
+    cfg_read(REG_INUSE + 1, value);
+    dma_hold = 0;
+    wait_fills_done();
+    model.inuse_expect[9] = 0;
+    cfg_read(REG_INUSE + 9, value);
+
+    // a demand lookup of a page that a prefetch is filling
+    dma_hold = 1;
+    push_hint(16'h0700, 6, 26, 12'h033);
+    wait_descriptor_at(hbm_address(32'h0206_0000, 12'h033, 3'd0), d);
+    if (d == null) return;
+    frame = d.frame;
+    wait_idle(10);
+    lookup(26, 12'h033, o);
+    expect_outcome(o, HIT_FILLING, frame, "demand lookup of a page being prefetched");
+    complete_frame(frame);
+    dma_hold = 0;
+    tick(30);
+    lookup(26, 12'h033, o);
+    expect_outcome(o, HIT_READY, frame, "demand lookup of a prefetched page");
+    model.inuse_expect[6] = 0;
+    cfg_read(REG_INUSE + 6, value);
+    release_all();
+
+    // a prefetch whose fill fails leaves a failed page that a demand lookup fetches again
+    dma_hold = 1;
+    push_hint(16'h0701, 7, 27, 12'h044);
+    wait_descriptor_at(hbm_address(32'h0207_0000, 12'h044, 3'd0), d);
+    if (d == null) return;
+    frame = d.frame;
+    wait_idle(10);
+    complete_frame(frame, 1);
+    dma_hold = 0;
+    tick(30);
+    cfg_read(REG_INUSE + 7, value);
+    query_list0.push_back(frame);
+    tick(4);
+    lookup(27, 12'h044, o);
+    expect_outcome(o, MISS_FILLING, frame, "demand lookup of a page whose prefetch failed");
+    wait_fills_done();
+    model.inuse_exact = 0;
+    model.exact_prefetch = 0;
+    release_all();
+  endtask
+
+  // Configuration traffic with back-pressure on both output ports
+
+  task automatic run_config_traffic();
+    setup_workload_adapters(8);
+    resp_ready_pct = 60;
+    desc_ready_pct = 50;
+    dma_latency_min = 4;
+    dma_latency_max = 80;
+    dma_stale_pm = 20;
+    dma_error_pm = 20;
+    query_pct = 20;
+    fork
+      background_traffic(7, 5, 40);
+    join_none
+    tick(8000);
+    stop_traffic();
+    resp_ready_pct = 100;
+    desc_ready_pct = 100;
+    dma_error_pm = 0;
+    query_pct = 0;
+    wait_idle(20);
+    for (int t = 0; t < 16; t++) cfg_write(REG_QUOTA + t, 8);
+  endtask
+
+  // Core reset alone
+
+  // A reset that changes on a clock edge would race the design's flops against
+  // the bench's own view of that edge, so every change is moved off the edges.
+  function automatic bit near_edge(real time_ns);
+    real clk_half;
+    real noc_half;
+    real clk_phase;
+    real noc_phase;
+    clk_half = clk_period / 2.0;
+    noc_half = noc_period / 2.0;
+    clk_phase = time_ns - clk_half * $floor(time_ns / clk_half + 0.5);
+    noc_phase = (time_ns - 0.3183) - noc_half * $floor((time_ns - 0.3183) / noc_half + 0.5);
+    return (clk_phase < 0.004 && clk_phase > -0.004) || (noc_phase < 0.004 && noc_phase > -0.004);
+  endfunction
+
+  task automatic off_edge();
+    while (near_edge($realtime)) #(0.007);
+  endtask
+
+  task automatic core_reset_pulse(real width = 19.0);
+    off_edge();
+    rst_n = 1'b0;
+    #(width);
+    off_edge();
+    rst_n = 1'b1;
+  endtask
+
+  task automatic noc_reset_pulse(real width = 19.0);
+    off_edge();
+    noc_rst_n = 1'b0;
+    #(width);
+    off_edge();
+    noc_rst_n = 1'b1;
+  endtask
+
+  task automatic both_reset_pulse(real width = 19.0);
+    off_edge();
+    rst_n = 1'b0;
+    noc_rst_n = 1'b0;
+    #(width);
+    off_edge();
+    rst_n = 1'b1;
+    noc_rst_n = 1'b1;
+  endtask
+
+  // After a core reset: set up, miss, fill, hit, and nothing counted as stale
+  task automatic check_after_core_reset(int page);
+    outcome_t o;
+    bit [15:0] value;
+    wait_core_ready();
+    tick(2);
+    write_desc(0, 32'h0100_0000, 0, 0);
+    lookup(0, page, o);
+    expect_outcome(o, MISS_FILLING, -1, "first miss after a core reset");
+    cfg_read(REG_FILLS, value);
+    complete_frame(o.frame);
+    tick(30);
+    lookup(0, page, o);
+    expect_outcome(o, HIT_READY, -1, "hit after a core reset");
+    cfg_read(REG_STALE_CPL, value);
+    wait_fills_done();
+  endtask
+
+  task automatic run_core_reset();
+    outcome_t o;
+    bit [15:0] value;
+    int page;
+    desc_obs d;
+
+    for (int a = 0; a < 4; a++) write_desc(a, 32'h0100_0000 * (a + 1), a % 2, a);
+
+    // traffic with fills still open at the DMA engine long after the reset and its sweep
+    dma_latency_min = int'(500.0 / noc_period);
+    dma_latency_max = int'(800.0 / noc_period);
+    query_pct = 20;
+    for (int i = 0; i < 120; i++) begin
+      void'(push_lookup(random_in(0, 3), random_in(0, 255)));
+      if (chance(40)) release_oldest();
+      tick(1);
+    end
+    desc_ready_pct = 0;
+    for (int i = 0; i < 20; i++) begin
+      void'(push_lookup(random_in(0, 3), random_in(256, 511)));
+      tick(1);
+    end
+    tick(20);
+
+    // requests, hints and releases stay on their ports through the reset
+    for (int i = 0; i < 40; i++) begin
+      void'(push_lookup(random_in(0, 3), random_in(0, 511)));
+      push_hint(int'(step_now) + 8, 0, 0, random_in(600, 700));
+      rel_queue.push_back(random_in(0, 1023));
+    end
+    tick(2);
+    #(clk_period * 0.37);
+    if (!sched_req_valid || !sched_hint_valid || !cmp_rel_valid) fail("bench error: a port is idle when rst_n falls");
+    $display("rst_n asserted with %0d descriptors open at the DMA engine and one presented: %0d", dma_open.size(), dma_desc_valid);
+    if (dma_open.size() == 0 || !dma_desc_valid) fail("the core reset does not meet open and presented descriptors");
+    fork
+      core_reset_pulse();
+      begin
+        tick(6);
+        desc_ready_pct = 100;
+      end
+    join
+    wait_core_ready();
+
+    // the request, hint and release left on their ports go in the first cycle with ready high
+    if (ready_rise_valids != 3'b111)
+      fail($sformatf("transfers on the first edge with ready high after rst_n: request %0d hint %0d release %0d",
+                     ready_rise_valids[2], ready_rise_valids[1], ready_rise_valids[0]));
+    wait_idle(REL_SETTLE);
+    cfg_read(REG_REL_UNDERFLOW, value);
+    expect_equal(int'(value), 1, "REL_UNDERFLOW after the release left on the port through the reset");
+
+    // new fills wait until the old ones complete
+    write_desc(0, 32'h0100_0000, 0, 0);
+    write_desc(1, 32'h0200_0000, 1, 1);
+    for (int i = 0; i < 6; i++) void'(push_lookup(i % 2, 12'h800 + i));
+    wait_idle(10);
+    cfg_read(REG_FILLS, value);
+    if (!value[8]) fail("FILLS does not show fills held while old fills are open");
+    $display("%0d fills from before the reset still open", model.old_outstanding.size());
+    while (model.old_outstanding.size() > 0) tick(10);
+    wait_fills_done();
+    cfg_read(REG_FILLS, value);
+    cfg_read(REG_STALE_CPL, value);
+    expect_equal(int'(value), 0, "STALE_CPL after the old fills completed");
+    for (int i = 0; i < 6; i++) begin
+      lookup(i % 2, 12'h800 + i, o);
+      expect_outcome(o, HIT_READY, -1, "hit on a fill made after the reset");
+    end
+    release_all();
+    query_pct = 0;
+
+    // reset during a descriptor crossing and during a completion crossing
+    dma_latency_min = 8;
+    dma_latency_max = 40;
+    page = 12'h900;
+    for (int k = 0; k < 15; k++) begin
+      int ticket;
+      ticket = push_lookup(0, page);
+      while (!ticket_time.exists(ticket)) tick(1);
+      wait_time(ticket_time[ticket] + 0.87 * k);
+      core_reset_pulse();
+      check_after_core_reset(page + 1);
+      page += 2;
+    end
+    for (int k = 0; k < 15; k++) begin
+      dma_hold = 1;
+      lookup(0, page, o);
+      expect_outcome(o, MISS_FILLING, -1, "miss whose completion a core reset meets");
+      wait_descriptor(o.frame, d);
+      if (d == null) break;
+      d.release_now = 1;
+      while (!d.cpl_sent) tick(1);
+      dma_hold = 0;
+      wait_time(d.t_cpl_ns + 0.87 * k);
+      core_reset_pulse();
+      check_after_core_reset(page + 1);
+      page += 2;
+    end
+  endtask
+
+  // NoC reset alone
+
+  task automatic check_after_noc_reset(int frame, int adapter, int page);
+    outcome_t o;
+    tick(60);
+    model.settle_noc_reset();
+    wait_fills_done();
+    if (frame >= 0) begin
+      query_list0.push_back(frame);
+      tick(4);
+    end
+    lookup(adapter, page, o);
+    expect_outcome(o, HIT_READY, frame, "lookup after a NoC reset");
+    release_all();
+  endtask
+
+  task automatic run_noc_reset();
+    outcome_t o;
+    bit [15:0] value;
+    desc_obs d;
+    int page;
+
+    setup_workload_adapters(4);
+    dma_latency_min = 30;
+    dma_latency_max = 150;
+    desc_ready_pct = 60;
+    query_pct = 40;
+    fork
+      background_traffic(3, 0, 0);
+    join_none
+
+    // NoC resets in mid-traffic while the core keeps going
+    for (int round = 0; round < 3; round++) begin
+      tick(random_in(250, 400));
+      $display("noc_rst_n asserted with %0d descriptors open at the DMA engine", dma_open.size());
+      if (dma_open.size() == 0) fail("the NoC reset does not meet open descriptors");
+      #(noc_period * 0.41);
+      desc_ready_pct = 100;
+      noc_reset_pulse();
+      tick(200);
+      model.settle_noc_reset();
+      desc_ready_pct = 60;
+    end
+    tick(200);
+    stop_traffic();
+    wait_idle(60);
+    model.settle_noc_reset();
+    wait_fills_done();
+    if (stale_first_sent == 0) fail("no completion was sent in the first cycle after the NoC reset");
+    cfg_read(REG_STALE_CPL, value);
+    release_all();
+    query_pct = 0;
+    desc_ready_pct = 100;
+
+    // reset during a descriptor crossing and during a completion crossing, on an adapter of their own
+    write_desc(12, 32'h00C0_0000, 0, 0);
+    dma_latency_min = 8;
+    dma_latency_max = 40;
+    page = 12'h300;
+    for (int k = 0; k < 15; k++) begin
+      int ticket;
+      int frame;
+      ticket = push_lookup(12, page);
+      while (!ticket_time.exists(ticket)) tick(1);
+      wait_time(ticket_time[ticket] + 0.87 * k);
+      noc_reset_pulse();
+      wait_outcome(ticket, o);
+      expect_outcome(o, MISS_FILLING, -1, "miss that a NoC reset meets on its way out");
+      frame = o.frame;
+      check_after_noc_reset(frame, 12, page);
+      page++;
+    end
+    for (int k = 0; k < 15; k++) begin
+      dma_hold = 1;
+      lookup(12, page, o);
+      expect_outcome(o, MISS_FILLING, -1, "miss whose completion a NoC reset meets");
+      wait_descriptor(o.frame, d);
+      if (d == null) break;
+      d.release_now = 1;
+      while (!d.cpl_sent) tick(1);
+      dma_hold = 0;
+      wait_time(d.t_cpl_ns + 0.87 * k);
+      noc_reset_pulse();
+      check_after_noc_reset(o.frame, 12, page);
+      page++;
+    end
+  endtask
+
+  // Both resets together
+
+  task automatic run_both_resets();
+    outcome_t o;
+    bit [15:0] value;
+    desc_obs d;
+    int page;
+
+    // random traffic, then both resets at the minimum length
+    setup_workload_adapters(8);
+    dma_latency_min = 10;
+    dma_latency_max = 100;
+    desc_ready_pct = 70;
+    dma_error_pm = 30;
+    query_pct = 20;
+    fork
+      background_traffic(7, 8, 10);
+    join_none
+    tick(random_in(400, 700));
+    stop_traffic();
+    for (int i = 0; i < 4; i++) begin
+      void'(push_lookup(random_in(0, 7), random_in(0, 4095)));
+      push_hint(int'(step_now), 1, 17, random_in(0, 4095));
+      release_oldest();
+    end
+    tick(1);
+    #(clk_period * 0.61);
+    both_reset_pulse();
+    dma_error_pm = 0;
+    query_pct = 0;
+    desc_ready_pct = 100;
+    wait_core_ready();
+    wait_idle(20);
+    cfg_read(REG_FILLS, value);
+    expect_equal(int'(value[6:0]), 0, "fill tags in use after both resets");
+    check_after_core_reset(12'h123);
+
+    // both resets during a descriptor crossing and during a completion crossing
+    page = 12'h200;
+    for (int k = 0; k < 12; k++) begin
+      int ticket;
+      ticket = push_lookup(0, page);
+      while (!ticket_time.exists(ticket)) tick(1);
+      wait_time(ticket_time[ticket] + 0.87 * k);
+      both_reset_pulse();
+      check_after_core_reset(page + 1);
+      page += 2;
+    end
+    for (int k = 0; k < 12; k++) begin
+      dma_hold = 1;
+      lookup(0, page, o);
+      expect_outcome(o, MISS_FILLING, -1, "miss whose completion both resets meet");
+      wait_descriptor(o.frame, d);
+      if (d == null) break;
+      d.release_now = 1;
+      while (!d.cpl_sent) tick(1);
+      dma_hold = 0;
+      wait_time(d.t_cpl_ns + 0.87 * k);
+      both_reset_pulse();
+      check_after_core_reset(page + 1);
+      page += 2;
+    end
+
+    // full traffic afterwards
+    setup_workload_adapters(8);
+    dma_latency_min = 10;
+    dma_latency_max = 60;
+    query_pct = 20;
+    dma_stale_pm = 5;
+    fork
+      background_traffic(7, 8, 5);
+    join_none
+    tick(1500);
+    stop_traffic();
+    query_pct = 0;
+  endtask
+
+  // Random mixed traffic
+
+  task automatic run_random();
+    setup_workload_adapters(12);
+    dma_latency_min = random_in(2, 20);
+    dma_latency_max = dma_latency_min + random_in(10, 150);
+    desc_ready_pct = random_in(40, 100);
+    resp_ready_pct = random_in(50, 100);
+    dma_error_pm = random_in(0, 40);
+    dma_stale_pm = random_in(0, 20);
+    dma_in_order = chance(20);
+    query_pct = 30;
+    $display("random: DMA latency %0d..%0d, desc ready %0d%%, response ready %0d%%, errors %0d per mille, stale %0d per mille",
+             dma_latency_min, dma_latency_max, desc_ready_pct, resp_ready_pct, dma_error_pm, dma_stale_pm);
+    fork
+      background_traffic(11, 10, 10);
+    join_none
+    tick(12000);
+    stop_traffic();
+    resp_ready_pct = 100;
+    desc_ready_pct = 100;
+    dma_error_pm = 0;
+    query_pct = 0;
+    wait_idle(20);
+    for (int t = 0; t < 16; t++) cfg_write(REG_QUOTA + t, 8);
+  endtask
