@@ -1,6 +1,6 @@
 // Adapter page directory and pin controller of one compute quadrant
 module apc #(
-  parameter int PREFETCH_DEPTH = 40,
+  parameter int PREFETCH_DEPTH = 48,
   parameter int SCAN_CHAINS = 16
 ) (
   // clocks, resets, test
@@ -122,7 +122,9 @@ module apc #(
 
   // Prefetch hints and quotas
   logic                     pf_valid;
-  logic [STEP_BITS-1:0]     pf_step;
+  logic                     pf_late;
+  logic [STEP_BITS-1:0]     demand_step;
+  logic                     demand_step_valid;
   logic [TENANT_BITS-1:0]   pf_tenant;
   logic [ADAPTER_BITS-1:0]  pf_adapter;
   logic [PAGE_BITS-1:0]     pf_page;
@@ -152,13 +154,15 @@ module apc #(
     .sched_hint_ready(sched_hint_ready),
     .sched_hint_data (sched_hint_data),
     .pf_valid        (pf_valid),
-    .pf_step         (pf_step),
+    .pf_late         (pf_late),
     .pf_tenant       (pf_tenant),
     .pf_adapter      (pf_adapter),
     .pf_page         (pf_page),
     .pf_set          (pf_set),
     .pf_take         (pf_take),
     .pf_drop         (pf_drop),
+    .demand_step     (demand_step),
+    .demand_step_valid(demand_step_valid),
     .pf_done_valid   (pf_done_valid),
     .pf_done_tenant  (pf_done_tenant),
     .pf_cpl_valid    (pf_cpl_valid),
@@ -213,13 +217,15 @@ module apc #(
     .req_cfg_data(req_cfg_data),
     .req_pop     (req_pop),
     .pf_valid    (pf_valid),
-    .pf_step     (pf_step),
+    .pf_late     (pf_late),
     .pf_tenant   (pf_tenant),
     .pf_adapter  (pf_adapter),
     .pf_page     (pf_page),
     .pf_set      (pf_set),
     .pf_take     (pf_take),
     .pf_drop     (pf_drop),
+    .demand_step (demand_step),
+    .demand_step_valid(demand_step_valid),
     .rel_valid   (rel_valid),
     .rel_frame   (rel_frame),
     .rel_pop     (rel_pop),

@@ -25,13 +25,15 @@ module apc_issue
 
   // prefetch pick
   input  logic                                 pf_valid,
-  input  logic [STEP_BITS-1:0]                 pf_step,
+  input  logic                                 pf_late,
   input  logic [TENANT_BITS-1:0]               pf_tenant,
   input  logic [ADAPTER_BITS-1:0]              pf_adapter,
   input  logic [PAGE_BITS-1:0]                 pf_page,
   input  logic [SET_BITS-1:0]                  pf_set,
   output logic                                 pf_take,
   output logic                                 pf_drop,
+  output logic [STEP_BITS-1:0]                 demand_step,
+  output logic                                 demand_step_valid,
 
   // release queue
   input  logic [REL_QUEUE_DEPTH-1:0]           rel_valid,
@@ -74,7 +76,7 @@ module apc_issue
   assign choose_request = !sweep_busy && req_valid && credits != 4'd0 && !release_first;
   assign choose_release = !sweep_busy && !choose_request && rel_valid[0];
   assign prefetch_slot = !sweep_busy && !choose_request && !rel_valid[0] && pf_valid;
-  assign prefetch_late = last_step_valid && step_earlier(pf_step, last_step);
+  assign prefetch_late = pf_late;
   assign choose_prefetch = prefetch_slot && !prefetch_late;
   assign request_lookup = req_op == OPCODE_LOOKUP;
 
@@ -194,6 +196,11 @@ module apc_issue
   end
 
   // Step of the last demand lookup
+  // The late check itself is made per slot in the prefetch queue, which keeps
+  // the step compare out of the pick-to-take loop.
+  assign demand_step = last_step;
+  assign demand_step_valid = last_step_valid;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       last_step_valid <= 1'b0;

@@ -25,13 +25,15 @@ module apc_prefetch
 
   // pick to issue
   output logic                     pf_valid,
-  output logic [STEP_BITS-1:0]     pf_step,
+  output logic                     pf_late,
   output logic [TENANT_BITS-1:0]   pf_tenant,
   output logic [ADAPTER_BITS-1:0]  pf_adapter,
   output logic [PAGE_BITS-1:0]     pf_page,
   output logic [SET_BITS-1:0]      pf_set,
   input  logic                     pf_take,
   input  logic                     pf_drop,
+  input  logic [STEP_BITS-1:0]     demand_step,
+  input  logic                     demand_step_valid,
 
   // quota returns
   input  logic                     pf_done_valid,
@@ -120,6 +122,7 @@ module apc_prefetch
   hint_t            slot_hint [SLOTS];
   logic [SLOTS-1:0] goes_before;
   logic [SLOTS-1:0] eligible;
+  logic [SLOTS-1:0] slot_late;
   logic [SLOTS-1:0] taken;
   logic [SLOTS-1:0] first;
   logic             remove_now;
@@ -263,6 +266,7 @@ module apc_prefetch
     // Compare and quota check of this slot
     assign goes_before[slot] = !slot_valid[slot] || step_earlier(new_hint.step, hint.step);
     assign eligible[slot] = slot_valid[slot] && !taken[slot] && quota_ok[hint.tenant];
+    assign slot_late[slot] = demand_step_valid && step_earlier(hint.step, demand_step);
   end
 
   // Pick
@@ -272,21 +276,25 @@ module apc_prefetch
   logic [2*LEAVES-1:1] node_valid;
   logic [2*LEAVES-1:1] node_first;
   hint_t               node_hint [2*LEAVES];
+  logic [2*LEAVES-1:1] node_late;
 
   for (genvar leaf = 0; leaf < LEAVES; leaf++) begin : g_leaf
     if (leaf < SLOTS) begin : g_used
       assign node_valid[LEAVES+leaf] = eligible[leaf];
       assign node_hint[LEAVES+leaf] = slot_hint[leaf];
+      assign node_late[LEAVES+leaf] = slot_late[leaf];
       assign first[leaf] = node_first[LEAVES+leaf];
     end else begin : g_spare
       assign node_valid[LEAVES+leaf] = 1'b0;
       assign node_hint[LEAVES+leaf] = '0;
+      assign node_late[LEAVES+leaf] = 1'b0;
     end
   end
 
   for (genvar node = 1; node < LEAVES; node++) begin : g_node
     assign node_valid[node] = node_valid[2*node] || node_valid[2*node+1];
     assign node_hint[node] = node_valid[2*node] ? node_hint[2*node] : node_hint[2*node+1];
+    assign node_late[node] = node_valid[2*node] ? node_late[2*node] : node_late[2*node+1];
     assign node_first[2*node] = node_first[node] && node_valid[2*node];
     assign node_first[2*node+1] = node_first[node] && !node_valid[2*node];
   end
@@ -298,7 +306,7 @@ module apc_prefetch
 
   assign picked = node_hint[1];
   assign pf_valid = node_valid[1];
-  assign pf_step = picked.step;
+  assign pf_late = node_late[1];
   assign pf_tenant = picked.tenant;
   assign pf_adapter = picked.adapter;
   assign pf_page = picked.page;

@@ -1,0 +1,64 @@
+# Scan shift mode of apc, in ps and fF
+
+# Core clock at the shift rate
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# NoC clock at the shift rate, asynchronous to clk
+create_clock -name noc_clk -period 10000 [get_ports noc_clk]
+set_clock_uncertainty -setup 35 [get_clocks noc_clk]
+set_clock_uncertainty -hold 8 [get_clocks noc_clk]
+
+# Propagated clocks once the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Every flip-flop shifts while scan enable is held high.
+set_case_analysis 1 [get_ports scan_en]
+# Test mode is held high for the whole shift.
+set_case_analysis 1 [get_ports test_mode]
+
+source constraints/apc_common.sdc
+
+# Port delays, 40% of the shift period outside the block
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set noc_clock [at_mean_arrival noc_clk]
+
+# Scheduler and compute ports
+set_input_delay {*}$core_clock -max 4000 [get_ports -filter "direction == input" {sched_* cmp_*}]
+set_input_delay {*}$core_clock -min 0 [get_ports -filter "direction == input" {sched_* cmp_*}]
+set_output_delay {*}$core_clock -max 4000 [get_ports -filter "direction == output" {sched_* cmp_*}]
+set_output_delay {*}$core_clock -min 0 [get_ports -filter "direction == output" {sched_* cmp_*}]
+
+# DMA ports on the NoC clock
+set_input_delay {*}$noc_clock -max 4000 [get_ports -filter "direction == input" dma_*]
+set_input_delay {*}$noc_clock -min 0 [get_ports -filter "direction == input" dma_*]
+set_output_delay {*}$noc_clock -max 4000 [get_ports -filter "direction == output" dma_*]
+set_output_delay {*}$noc_clock -min 0 [get_ports -filter "direction == output" dma_*]
+
+# Scan and test ports
+set_input_delay {*}$core_clock -max 4000 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_clock -min 0 [get_ports {scan_en test_mode}]
+
+# Scan chains 0 to 14 shift on the core clock, chain 15 on the NoC clock
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core_clock -max 4000 [get_ports $core_scan_in]
+set_input_delay {*}$core_clock -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core_clock -max 4000 [get_ports $core_scan_out]
+set_output_delay {*}$core_clock -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$noc_clock -max 4000 [get_ports {scan_in[15]}]
+set_input_delay {*}$noc_clock -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$noc_clock -max 4000 [get_ports {scan_out[15]}]
+set_output_delay {*}$noc_clock -min 0 [get_ports {scan_out[15]}]
+
+# Resets, each from its own domain's edge; the bound in the shared part replaces this budget.
+set_input_delay {*}$core_clock 0 [get_ports rst_n]
+set_input_delay {*}$noc_clock 0 [get_ports noc_rst_n]
