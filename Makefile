@@ -15,7 +15,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 
 .DEFAULT_GOAL := place
 
-.PHONY: kit synth floorplan place global-place check-floorplan ci model sim clean
+.PHONY: kit synth floorplan place global-place check-floorplan ci model sim clean sources
 
 kit: $(KIT)
 
@@ -74,3 +74,7 @@ clean:
 	rm -rf $(OUT) build/kit
 
 FORCE:
+
+# Feed points for sign-off, regenerated with the outline
+sources: $(OUT)/floorplan.odb
+	cp $(OUT)/power_sources.toml signoff/apc.sources.toml

@@ -1,4 +1,4 @@
-include = "signoff/apc.limits.toml"
+include = ["signoff/apc.limits.toml", "signoff/apc.sources.toml"]
 design = "design.json"
 
 [files]
@@ -37,3 +37,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
+
+# Feed points are generated from the outline by the floorplan
+[[rebuilt]]
+committed = "signoff/apc.sources.toml"
+built = "build/apc/power_sources.toml"
