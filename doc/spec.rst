@@ -373,7 +373,9 @@ Each reset is synchronized in its own domain by three flops, assertion and
 release alike, so that no running logic sees an asynchronous edge. The
 second flop clears the ready outputs of that domain, and the third resets the
 logic behind them one cycle later, so no port accepts a transfer while its
-logic is in reset. All flops reset synchronously.
+logic is in reset. All flops reset synchronously. With ``test_mode`` at 1 each internal reset
+follows its reset pin directly, bypassing the synchronizer, so that scan can
+control it.
 
 Each domain also receives the other domain's internal reset through its own
 three-flop synchronizer. Each FIFO half stops (valid and ready low) on its own
@@ -481,8 +483,34 @@ Size
 ----
 
 The size is set by ``PREFETCH_DEPTH``, which may lie between 24 and 48 without
-any effect on throughput. The plan is 40 entries and about 48,000 placed
-cells. The figures from the first synthesis are in the README.
+any effect on throughput. The plan was 40 entries and about 48,000 placed
+cells. The first placement (run p1) counted 44,663 cells at 40 entries, and
+every entry costs about 300 cells, so ``PREFETCH_DEPTH`` is 48, which placed
+at 46,953 cells (run p2). The units came out in a different balance from the
+plan's estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Planned cells
+     - Synthesized cells (quick LVT mapping)
+   * - prefetch queue, 40 entries
+     - 6,000
+     - 14,800
+   * - scoreboard and query muxes
+     - 6,000
+     - 17,500
+   * - ingress, release and response queues
+     - 3,000
+     - 2,450
+   * - directory pipeline, forwarding, compare, victim
+     - 8,000
+     - 4,750
+
+The prefetch entry costs twice the plan's 150 cells because of its insert
+compare and pick tree, and the scoreboard's three 1,024-way reads take about
+9,000 cells by themselves. The directory is smaller than planned.
 
 Verification
 ------------
