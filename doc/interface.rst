@@ -446,6 +446,10 @@ Resets seen at the ports
      - the core clears its memories for 256 cycles, then the three ready
        outputs rise. The first request may be sent in the first cycle with
        ready at 1.
+   * - ``rst_n`` at any time
+     - every pin is dropped. The compute side must stop using every frame
+       that it was given before ``rst_n`` fell and must send no release for
+       it.
    * - ``rst_n`` alone
      - the NoC side keeps a descriptor that it is presenting until the DMA
        engine accepts it, and drops the completions of every descriptor

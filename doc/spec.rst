@@ -181,8 +181,12 @@ Lookups
 ~~~~~~~
 
 In CMP a lookup takes, for each field of its set, the newest of the WB copy,
-the WB2 copy and the memory read. The same holds for the scoreboard row and
-for the descriptor word (matched on adapter/2). A way hits when it is valid
+the WB2 copy and the memory read. The same holds for the descriptor word
+(matched on adapter/2). The scoreboard row is different, because completions
+set its bits outside the pipeline: CMP takes only the bits that WB and WB2
+clear from those stages, and every other bit from the row read at the end of
+IS. Taking the whole row from WB would lose a completion that arrived after
+WB's own read (Murphi model finding M-4 in the design review). A way hits when it is valid
 and its adapter, page and version equal the lookup's adapter, page and the
 current descriptor version. At most one way can hit.
 
@@ -289,6 +293,12 @@ lowest tag first, one a cycle, through the descriptor FIFO to the NoC side.
 
 A demand fill carries the adapter's tenant and a prefetch fill the hint's
 tenant, which is the tenant whose ``INUSE`` was charged.
+
+The DMA engine sends a completion only after all of its writes have landed.
+A cancelled descriptor may have written part of its frame, which stays not
+filled until the fill that is sent again completes. While the DMA engine meets
+its obligations ``STALE_CPL`` stays at zero, so a non-zero count means a DMA
+fault.
 
 A completion whose tag is busy, sent and of the same generation frees the tag,
 sets the frame's filled bit (done) or failed bit (error), and returns the

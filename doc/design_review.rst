@@ -1,0 +1,200 @@
+Muggyra-APC design review
+=========================
+
+The plan was reviewed by people who had no part in it and had only the
+requirements and the plan. They worked concrete cases through it and reported
+faults that they could show (DR-1 to DR-11). A second round covered later
+changes to the architecture (R2-1 to R2-6). The Murphi models added M-1 to
+M-4. Every fix below is the one that the specification now states or must
+state. The last column names the testbench run, CI check or model run that
+covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 34 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-1
+     - At 0.5 lookups and 0.5 releases a cycle every slot is used. When every
+       miss held the next operation in IS, releases too, both rates fell to
+       0.476 at 10% misses and the queues grew without bound.
+     - high
+     - Only an operation that reads the tags or the descriptor SRAM holds,
+       and only while the operation in WB writes one (not a refill). Issue
+       puts a queued release-only operation in the slot two behind a lookup,
+       a prefetch or a ``CFG_WRITE``.
+     - workload (at least 20% misses, both figures at 0.5 or above), hazards
+   * - DR-2
+     - The descriptor SRAM has no write mask. Writes to adapters 6 and 7 in
+       consecutive cycles both read word 3 before either wrote it, so the
+       write to adapter 6 was lost. A lookup right behind a descriptor write
+       used the old base.
+     - high
+     - CMP forwards the descriptor word from WB and WB2 when adapter/2
+       matches.
+     - config_traffic, hazards
+   * - DR-3
+     - Coalescing was decided in IS while issue picked the same queued
+       release as a release-only operation, so the release was applied twice
+       and a frame in use fell to zero pins.
+     - high
+     - The set is computed at ingress. Coalescing is chosen at issue select,
+       and the matched releases leave the queue on the edge that loads IS.
+     - hazards, model apc_pipeline
+   * - DR-4
+     - Misses in two sets in consecutive cycles both took fill tag 12,
+       because the tag was marked busy with the tracker write in WB.
+     - high
+     - The tag is marked busy on the edge that leaves CMP.
+     - hazards, model apc_pipeline (fails with the tag marked in WB)
+   * - DR-5
+     - Counting every register from the handshake to the output gives 9
+       cycles for an idle lookup, not about 5, against the limit of 10.
+     - medium
+     - The request and response queues pass data through when empty. An idle
+       lookup takes 6 cycles and the worst case without contention 8.
+     - idle
+   * - DR-6
+     - A fill that completed with an error left its frame valid and never
+       filled. Pollers waited for ever, the frame was never a victim, and
+       eight such frames blocked the set.
+     - high
+     - Each frame has a failed bit, set by an error completion and returned
+       by the queries. A lookup that hits a failed frame with pins answers
+       ``ERROR``. A failed way with no pins is a victim.
+     - errors
+   * - DR-7
+     - A core reset reset only the core side of the completion FIFO, so old
+       entries were read again. A DMA engine that kept descriptors through a
+       NoC reset completed a tag twice, and the second completion marked the
+       frame of the reused tag filled early.
+     - high
+     - Either reset flushes both FIFOs. Each fill tag has a generation bit
+       that is inverted on reuse and on resend, and a completion with a tag
+       that is not outstanding or a wrong generation is dropped and counted.
+     - core_reset, noc_reset, both_resets, model apc_protocol
+   * - DR-8
+     - With a synchronous reset ``sched_req_ready`` stayed 1 until the first
+       edge after ``rst_n`` fell, so a request accepted on that edge was lost.
+     - medium
+     - Each reset is synchronized by three flops. The second flop clears the
+       ready outputs of its domain and the third resets the logic behind them
+       a cycle later, so no port accepts a transfer while its logic is in
+       reset.
+     - core_reset, noc_reset, both_resets
+   * - DR-9
+     - The age, pin and fill files stacked in one column were 95.2 um. With a
+       2 um halo and 14 um of rows they needed 111.2 um, more than the core
+       height.
+     - high
+     - Tags are split into a west and an east column with the age and pin
+       files (76.8 um each), and the fill tracker moves to the north-east.
+       Rows shorter than 14 um beside a macro are blocked, and the floorplan
+       script fails when a column does not fit.
+     - floorplan check in CI
+   * - DR-10
+     - At W = 170 um the gap between the register-file column and the
+       descriptor SRAM was 8.6 um, which left 4.6 um of rows against the
+       14 um rule.
+     - medium
+     - The descriptor SRAM stands back to back against the east column.
+     - floorplan check in CI
+   * - DR-11
+     - A 40 um feed lattice against bands every W/4 = 42.5 um put 9 of the 12
+       VSS points inside reserved M7 bands. VSS was fed from one column and
+       dropped about 46 mV against a limit of 21 mV.
+     - medium
+     - Feed points are at x = 0, W/4, W/2, 3W/4 and W (all in the gaps
+       between bands) and every 40 um in y, with VDD and VSS 20 um apart,
+       all generated from W.
+     - signoff ir, track account
+   * - R2-1
+     - After an adapter's descriptor was rewritten with a new base, its old
+       pages stayed valid and kept hitting, so lookups returned pages of the
+       old base.
+     - high
+     - Every write to a descriptor adds one to its version, and a tag keeps
+       the version with which it was filled. A lookup hits only an entry of
+       the current version. Pinned frames stay until released.
+     - errors, config_traffic
+   * - R2-2
+     - After one failed fill a page answered ``ERROR`` for ever, even with
+       no pins left on its frame.
+     - high
+     - A lookup that hits a failed frame with no pins and finds a free fill
+       tag fills the same way again and answers ``MISS_FILLING``.
+     - errors
+   * - R2-3
+     - A core reset did not count the descriptor waiting in the NoC port
+       register. The DMA engine accepted it after the reset, and its
+       completion was taken as the fill of the reused tag.
+     - high
+     - The port register keeps its descriptor through a core reset until it
+       is accepted, and the NoC-side count includes a descriptor from the
+       moment it enters the register, so its completion is dropped.
+     - core_reset, model apc_protocol (fails when counting at acceptance)
+   * - R2-4
+     - One generation bit cannot reject every old completion after a NoC
+       reset. A descriptor that the DMA engine keeps completes after the tag
+       has been resent and reused, with the generation of the new fill.
+     - high
+     - The DMA engine must cancel every accepted descriptor while
+       ``noc_rst_n`` is asserted (interface document, section DMA engine
+       obligations).
+     - noc_reset, model apc_protocol (fails without cancellation)
+   * - R2-5
+     - Reset assertion was asynchronous and sampled by running logic, so
+       flops left reset in different cycles and a handshake could be half
+       done.
+     - high
+     - Every reset is synchronized by three flops on assertion and release.
+       The ready flops are cleared by the second stage and the logic by the
+       third.
+     - core_reset, noc_reset, both_resets
+   * - R2-6
+     - With a registered valid and a registered ready at an output port, the
+       port register either sends a transfer twice or drops one when ready
+       falls.
+     - high
+     - ``cmp_resp_ready`` and ``dma_desc_ready`` select the load of the
+       output register in the same cycle, budgeted at 551 ps and 520 ps.
+     - burst, workload
+   * - M-1
+     - A NoC reset cleared the write pointer of the completion FIFO before
+       the core half had stopped. The core half saw the pointer move back
+       and read an old entry as a new completion, whose tag and generation
+       matched a current fill.
+     - high
+     - A FIFO half stops on its own reset and clears its pointer only once
+       the other half is known to have stopped.
+     - noc_reset (reset in each cycle of a transfer), model apc_protocol
+       (fails without the handshake)
+   * - M-2
+     - The compute side kept frame 0 through a core reset. After the reset
+       another key was given frame 0, so two keys used one frame, and the
+       old release took the new owner's pin.
+     - high
+     - A core reset drops every pin. The compute side stops using every
+       frame that it got before ``rst_n`` fell and sends no release for it.
+     - core_reset, model apc_protocol
+   * - M-3
+     - A release that travelled with a lookup answering ``RETRY`` (for
+       example with every fill tag busy) was lost, because such a lookup
+       changed nothing. The frame kept a pin for ever.
+     - high
+     - The releases that travel with a lookup apply whatever it answers.
+       ``RETRY`` and ``ERROR`` leave only its own pin, the tags and the ages
+       unchanged.
+     - hazards, limits, model apc_pipeline
+   * - M-4
+     - A lookup that reads the scoreboard after a completion takes the whole
+       row from the lookup in WB, which read it before. It answers
+       ``HIT_FILLING`` on a failed or filled frame and misses a victim.
+     - medium
+     - CMP forwards only the bits that WB and WB2 clear and takes every other
+       bit from the row read at the end of IS.
+     - hazards, model apc_pipeline
