@@ -1,13 +1,12 @@
 Muggyra-APC design review
 =========================
 
-The plan was reviewed by people who had no part in it and had only the
-requirements and the plan. They worked concrete cases through it and reported
-faults that they could show (DR-1 to DR-11). A second round covered later
-changes to the architecture (R2-1 to R2-6). The Murphi models added M-1 to
-M-4. Every fix below is the one that the specification now states or must
-state. The last column names the testbench run, CI check or model run that
-covers the case.
+The plan was reviewed with only the requirements at hand, by working concrete
+cases through it and keeping only faults that could be shown with a failing
+case (DR-1 to DR-11). A second round covered later changes to the
+architecture (R2-1 to R2-6), and the Murphi models added M-1 to M-4. Every
+fix below is the one that the specification now states. The last column names
+the testbench run, CI check or model run that covers the case.
 
 .. list-table::
    :header-rows: 1
