@@ -15,7 +15,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 
 .DEFAULT_GOAL := place
 
-.PHONY: kit synth floorplan place global-place check-floorplan ci model sim clean sources
+.PHONY: kit synth floorplan place global-place check-floorplan ci model sim clean sources picture
 
 kit: $(KIT)
 
@@ -78,3 +78,9 @@ FORCE:
 # Feed points for sign-off, regenerated with the outline
 sources: $(OUT)/floorplan.odb
 	cp $(OUT)/power_sources.toml signoff/apc.sources.toml
+
+# Layout picture of the placed database for the README
+picture: $(OUT)/place.odb
+	echo "read_db $(OUT)/place.odb; write_def $(OUT)/place.def" > $(OUT)/write_def.tcl
+	$(OPENROAD) $(OUT)/write_def.tcl > $(LOGS)/picture.log
+	klayout -zz -r scripts/layout_picture.py -rd layout=$(OUT)/place.def -rd out=doc/img/apc_place.png
