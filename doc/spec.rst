@@ -270,8 +270,8 @@ least ``2^15``. A new hint is inserted at its place. When the queue is full, a
 new hint that is earlier than the last entry pushes the last entry out,
 otherwise the new hint is dropped. A new hint whose step cannot be placed
 consistently (entries more than half the step range apart) is dropped too.
-Each drop adds one to ``HINT_DROP``. A hint accepted on an edge can be picked
-from the next edge on.
+Each drop adds one to ``HINT_DROP``. A hint accepted on an edge can be taken
+from the second edge after it on.
 
 When a slot is free for a prefetch, the first entry whose tenant has
 ``INUSE < QUOTA`` is taken. If its step is earlier than the step of the last
@@ -281,6 +281,12 @@ reset. Otherwise it is issued as a prefetch lookup and its tenant's
 ``INUSE`` goes up by one on the same edge. ``INUSE`` goes down by one when the
 prefetch hits, when it answers ``RETRY`` or ``ERROR``, and when the fill that it
 started completes (done or error).
+
+The queue picks the first entry under quota a cycle ahead and offers it to
+issue from a register. The offer is withheld for one cycle after an edge that
+inserts a hint, issues a demand lookup or changes whether a tenant is under
+its quota, so an offer that issue sees always matches the queue, quotas and
+demand step of its own cycle.
 
 Fills and completions
 ~~~~~~~~~~~~~~~~~~~~~

@@ -125,6 +125,7 @@ module apc #(
   logic                     pf_late;
   logic [STEP_BITS-1:0]     demand_step;
   logic                     demand_step_valid;
+  logic                     demand_step_load;
   logic [TENANT_BITS-1:0]   pf_tenant;
   logic [ADAPTER_BITS-1:0]  pf_adapter;
   logic [PAGE_BITS-1:0]     pf_page;
@@ -163,6 +164,7 @@ module apc #(
     .pf_drop         (pf_drop),
     .demand_step     (demand_step),
     .demand_step_valid(demand_step_valid),
+    .demand_step_load(demand_step_load),
     .pf_done_valid   (pf_done_valid),
     .pf_done_tenant  (pf_done_tenant),
     .pf_cpl_valid    (pf_cpl_valid),
@@ -226,6 +228,7 @@ module apc #(
     .pf_drop     (pf_drop),
     .demand_step (demand_step),
     .demand_step_valid(demand_step_valid),
+    .demand_step_load(demand_step_load),
     .rel_valid   (rel_valid),
     .rel_frame   (rel_frame),
     .rel_pop     (rel_pop),

@@ -60,13 +60,20 @@ module apc_fill
     logic [FRAME_BITS-1:0]  frame;
   } tracker_entry_t;
 
+  // Index of the lowest set bit, as a tree of pairs so that the depth is log2 of the width.
+  // Node i of a level is built from nodes 2i and 2i+1 of the level below, in place.
   function automatic logic [FILL_TAG_BITS-1:0] lowest_index(input logic [FILL_TAGS-1:0] bits);
-    lowest_index = '0;
-    for (int index = FILL_TAGS - 1; index >= 0; index--) begin
-      if (bits[index]) begin
-        lowest_index = FILL_TAG_BITS'(index);
+    logic [FILL_TAGS-1:0]                     any;
+    logic [FILL_TAGS-1:0][FILL_TAG_BITS-1:0] index;
+    any = bits;
+    index = '0;
+    for (int level = 0; level < FILL_TAG_BITS; level++) begin
+      for (int node = 0; node < (FILL_TAGS >> (level + 1)); node++) begin
+        index[node] = any[2 * node] ? index[2 * node] : (index[2 * node + 1] | FILL_TAG_BITS'(1 << level));
+        any[node] = any[2 * node] | any[2 * node + 1];
       end
     end
+    return index[0];
   endfunction
 
   logic [FILL_TAGS-1:0] busy;
@@ -76,11 +83,39 @@ module apc_fill
   logic [FILL_TAGS-1:0] sent_next;
   logic [FILL_TAGS-1:0] gen_next;
 
-  // Free tag
-  logic take;
+  // Tag taken on the last edge
+  // fill_take comes late out of CMP, so the take is only registered on its
+  // edge and written into busy, sent and gen on the next. Meanwhile every
+  // reader below sees the tag as already taken (busy, sent, generation
+  // inverted), so the next lookup cannot get it and nothing else changes.
+  logic                     take;
+  logic                     taken_valid;
+  logic [FILL_TAG_BITS-1:0] taken_tag;
+  logic [FILL_TAGS-1:0]     taken_mask;
+  logic [FILL_TAGS-1:0]     busy_seen;
+  logic [FILL_TAGS-1:0]     sent_seen;
+  logic [FILL_TAGS-1:0]     gen_seen;
 
-  assign fill_free_valid = ~&busy;
-  assign fill_free_tag = lowest_index(~busy);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      taken_valid <= 1'b0;
+    end else begin
+      taken_valid <= take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    taken_tag <= fill_free_tag;
+  end
+
+  assign taken_mask = taken_valid ? FILL_TAGS'(1) << taken_tag : '0;
+  assign busy_seen = busy | taken_mask;
+  assign sent_seen = sent | taken_mask;
+  assign gen_seen = gen ^ taken_mask;
+
+  // Free tag
+  assign fill_free_valid = ~&busy_seen;
+  assign fill_free_tag = lowest_index(~busy_seen);
   assign take = fill_take & fill_free_valid;
 
   // NoC reset seen, acted on once at its start
@@ -106,7 +141,7 @@ module apc_fill
   assign cpl_tag = cpl_data[5:0];
   assign cpl_gen = cpl_data[6];
   assign cpl_failed = cpl_data[7];
-  assign cpl_match = cpl_valid & busy[cpl_tag] & sent[cpl_tag] & (gen[cpl_tag] == cpl_gen);
+  assign cpl_match = cpl_valid & busy_seen[cpl_tag] & sent_seen[cpl_tag] & (gen_seen[cpl_tag] == cpl_gen);
 
   // Send pick. A tag read from the tracker is sent in the next cycle, and a
   // new read goes ahead only if that send is sure to happen, so a refused
@@ -120,7 +155,7 @@ module apc_fill
   logic                     push;
 
   assign send_allowed = ~noc_rst_core & ~fills_held;
-  assign send_candidates = busy & ~sent & ~(in_flight ? FILL_TAGS'(1) << in_flight_tag : '0);
+  assign send_candidates = busy_seen & ~sent_seen & ~(in_flight ? FILL_TAGS'(1) << in_flight_tag : '0);
   assign send_tag = lowest_index(send_candidates);
   assign desc_valid = in_flight & send_allowed;
   assign push = desc_valid & desc_ready;
@@ -186,28 +221,22 @@ module apc_fill
     14'd0,
     read_entry.frame,
     1'b0,
-    gen[in_flight_tag],
+    gen_seen[in_flight_tag],
     in_flight_tag
   };
 
   // Tag state
   always_comb begin
-    busy_next = busy;
-    sent_next = sent;
-    gen_next = gen;
+    // A taken tag counts as sent until WB has written its tracker entry
+    busy_next = busy_seen;
+    sent_next = sent_seen;
+    gen_next = gen_seen;
 
     // The DMA engine drops every accepted descriptor on a NoC reset, so each
     // busy tag is sent again under its other generation.
     if (noc_rst_event) begin
-      sent_next = sent & ~busy;
-      gen_next = gen ^ busy;
-    end
-
-    // A taken tag counts as sent until WB has written its tracker entry
-    if (take) begin
-      busy_next[fill_free_tag] = 1'b1;
-      sent_next[fill_free_tag] = 1'b1;
-      gen_next[fill_free_tag] = ~gen[fill_free_tag];
+      sent_next = sent_seen & ~busy_seen;
+      gen_next = gen_seen ^ busy_seen;
     end
 
     if (fill_wr_valid) begin
@@ -259,6 +288,8 @@ module apc_fill
   end
 
   // Counters
+  // busy_count takes a fill one edge late, which no register read can see,
+  // because a read is made in WB two edges after the take at the earliest.
   logic [15:0] stale_count;
   logic [6:0]  busy_count;
 
@@ -274,7 +305,7 @@ module apc_fill
     if (rst) begin
       busy_count <= '0;
     end else begin
-      busy_count <= busy_count + 7'(take) - 7'(cpl_match);
+      busy_count <= busy_count + 7'(taken_valid) - 7'(cpl_match);
     end
   end
 

@@ -34,6 +34,7 @@ module apc_issue
   output logic                                 pf_drop,
   output logic [STEP_BITS-1:0]                 demand_step,
   output logic                                 demand_step_valid,
+  output logic                                 demand_step_load,
 
   // release queue
   input  logic [REL_QUEUE_DEPTH-1:0]           rel_valid,
@@ -200,17 +201,18 @@ module apc_issue
   // the step compare out of the pick-to-take loop.
   assign demand_step = last_step;
   assign demand_step_valid = last_step_valid;
+  assign demand_step_load = req_pop && request_lookup;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       last_step_valid <= 1'b0;
-    end else if (req_pop && request_lookup) begin
+    end else if (demand_step_load) begin
       last_step_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (req_pop && request_lookup) begin
+    if (demand_step_load) begin
       last_step <= req_step;
     end
   end

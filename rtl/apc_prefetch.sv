@@ -1,9 +1,12 @@
 // Prefetch hints sorted by step, with the per-tenant quotas that gate them.
 // Slot 0 holds the earliest step, ties stay in arrival order, and the valid
-// slots are packed from slot 0. Issue sees the first hint whose tenant is
-// under quota. The hint that issue takes or drops is marked on that edge and
-// leaves the slots on the next edge, so pf_take only drives a few registers,
-// and one slot more than PREFETCH_DEPTH holds it meanwhile.
+// slots are packed from slot 0. The first hint whose tenant is under quota is
+// registered as the offer to issue, which sees it one cycle later. The offer
+// is withheld for that cycle when the edge that registered it also inserted a
+// hint, issued a demand lookup or changed whether a tenant is under quota, so
+// an offer that issue sees is always the pick of the current state. The hint
+// that issue takes or drops is marked on that edge and leaves the slots on
+// the next edge, and one slot more than PREFETCH_DEPTH holds it meanwhile.
 module apc_prefetch
   import apc_pkg::*;
 #(
@@ -34,6 +37,7 @@ module apc_prefetch
   input  logic                     pf_drop,
   input  logic [STEP_BITS-1:0]     demand_step,
   input  logic                     demand_step_valid,
+  input  logic                     demand_step_load,
 
   // quota returns
   input  logic                     pf_done_valid,
@@ -73,6 +77,23 @@ module apc_prefetch
   localparam int TOP = SLOTS - 1;
   localparam int LEAVES = power_of_two_above(SLOTS);
   localparam int HINT_BITS = STEP_BITS + TENANT_BITS + ADAPTER_BITS + PAGE_BITS;
+
+  // Step a is earlier than step b, the sign of a - b as in step_earlier. The
+  // borrow into the sign bit comes from a tree of bit pairs, because the
+  // ripple chain of the plain subtraction is too slow for the insert place.
+  function automatic logic step_before(input logic [STEP_BITS-1:0] a, input logic [STEP_BITS-1:0] b);
+    logic [STEP_BITS-1:0] less;
+    logic [STEP_BITS-1:0] same;
+    less = {1'b0, ~a[STEP_BITS-2:0] & b[STEP_BITS-2:0]};
+    same = {1'b1, ~(a[STEP_BITS-2:0] ^ b[STEP_BITS-2:0])};
+    for (int width = STEP_BITS / 2; width >= 1; width = width / 2) begin
+      for (int node = 0; node < width; node++) begin
+        less[node] = less[2 * node + 1] | (same[2 * node + 1] & less[2 * node]);
+        same[node] = same[2 * node + 1] & same[2 * node];
+      end
+    end
+    return a[STEP_BITS-1] ^ b[STEP_BITS-1] ^ less[0];
+  endfunction
 
   // Bit i of the result is the OR of bits 0 to i
   function automatic logic [SLOTS-1:0] prefix_or(input logic [SLOTS-1:0] bits);
@@ -125,6 +146,8 @@ module apc_prefetch
   logic [SLOTS-1:0] slot_late;
   logic [SLOTS-1:0] taken;
   logic [SLOTS-1:0] first;
+  logic [SLOTS-1:0] offer_slot;
+  logic             new_offer;
   logic             remove_now;
 
   // Quota state
@@ -186,22 +209,28 @@ module apc_prefetch
     hint_t hint_next;
     logic  first_over;
     logic  first_under;
+    logic  offer_over;
+    logic  offer_under;
 
     // The top slot has nothing above and slot 0 nothing below
     if (slot == TOP) begin : g_over_none
       assign hint_over = new_hint;
       assign first_over = 1'b0;
+      assign offer_over = 1'b0;
     end else begin : g_over_slot
       assign hint_over = slot_hint[slot+1];
       assign first_over = first[slot+1];
+      assign offer_over = offer_slot[slot+1];
     end
 
     if (slot == 0) begin : g_under_none
       assign hint_under = new_hint;
       assign first_under = 1'b0;
+      assign offer_under = 1'b0;
     end else begin : g_under_slot
       assign hint_under = slot_hint[slot-1];
       assign first_under = first[slot-1];
+      assign offer_under = offer_slot[slot-1];
     end
 
     // The three moves are exclusive, so the select is a plain AND-OR
@@ -249,24 +278,35 @@ module apc_prefetch
       assign slot_valid[slot] = valid;
     end
 
-    // Marked hint, which follows the moves of its slot
+    // Offered and marked hints, which follow the moves of their slot
+    logic offered;
     logic marked;
+
+    always_ff @(posedge clk) begin
+      if (new_offer) begin
+        offered <= (move_up[slot] && first_over) || (move_down[slot] && first_under) || (hold[slot] && first[slot]);
+      end else begin
+        offered <= (move_up[slot] && offer_over) || (move_down[slot] && offer_under) || (hold[slot] && offer_slot[slot]);
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (rst) begin
         marked <= 1'b0;
       end else begin
-        marked <= remove_now && ((move_up[slot] && first_over) || (move_down[slot] && first_under) || (hold[slot] && first[slot]));
+        marked <= remove_now && ((move_up[slot] && offer_over) || (move_down[slot] && offer_under) || (hold[slot] && offer_slot[slot]));
       end
     end
+
+    assign offer_slot[slot] = offered;
 
     assign taken[slot] = marked;
     assign slot_hint[slot] = hint;
 
     // Compare and quota check of this slot
-    assign goes_before[slot] = !slot_valid[slot] || step_earlier(new_hint.step, hint.step);
-    assign eligible[slot] = slot_valid[slot] && !taken[slot] && quota_ok[hint.tenant];
-    assign slot_late[slot] = demand_step_valid && step_earlier(hint.step, demand_step);
+    assign goes_before[slot] = !slot_valid[slot] || step_before(new_hint.step, hint.step);
+    assign eligible[slot] = slot_valid[slot] && !taken[slot] && quota_ok[hint.tenant] && !(pf_valid && offer_slot[slot]);
+    assign slot_late[slot] = demand_step_valid && step_before(hint.step, demand_step);
   end
 
   // Pick
@@ -303,24 +343,69 @@ module apc_prefetch
 
   hint_t               picked;
   logic [KEY_BITS-1:0] picked_key;
+  logic [SET_BITS-1:0] picked_set;
 
   assign picked = node_hint[1];
-  assign pf_valid = node_valid[1];
-  assign pf_late = node_late[1];
-  assign pf_tenant = picked.tenant;
-  assign pf_adapter = picked.adapter;
-  assign pf_page = picked.page;
 
   // Set hash of the key {adapter, page}
   assign picked_key = {picked.adapter, picked.page};
-  assign pf_set = picked_key[6:0] ^ picked_key[13:7] ^ picked_key[20:14];
+  assign picked_set = picked_key[6:0] ^ picked_key[13:7] ^ picked_key[20:14];
+
+  // Offer register
+  // The pick skips the hint on offer, so it is the next one when issue takes
+  // or drops that hint, and a hint that stays on offer is simply kept. An
+  // insert, a new demand step or a quota change on the same edge could make
+  // the registered offer stale, so it is then withheld for a cycle. The
+  // removal of a marked hint cannot, because its slot follows the move.
+  logic                    offer_valid;
+  logic                    offer_fresh;
+  logic                    offer_late;
+  logic [TENANT_BITS-1:0]  offer_tenant;
+  logic [ADAPTER_BITS-1:0] offer_adapter;
+  logic [PAGE_BITS-1:0]    offer_page;
+  logic [SET_BITS-1:0]     offer_set;
+  logic                    quota_moved;
+  logic                    quota_reached;
+
+  assign new_offer = remove_now || !pf_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      offer_valid <= 1'b0;
+      offer_fresh <= 1'b0;
+    end else begin
+      if (new_offer) begin
+        offer_valid <= node_valid[1];
+      end
+      offer_fresh <= !(insert_ok || quota_moved || quota_reached || demand_step_load);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (new_offer) begin
+      offer_late <= node_late[1];
+      offer_tenant <= picked.tenant;
+      offer_adapter <= picked.adapter;
+      offer_page <= picked.page;
+      offer_set <= picked_set;
+    end
+  end
+
+  assign pf_valid = offer_valid && offer_fresh;
+  assign pf_late = offer_late;
+  assign pf_tenant = offer_tenant;
+  assign pf_adapter = offer_adapter;
+  assign pf_page = offer_page;
+  assign pf_set = offer_set;
 
   // Quotas and prefetches in use
   // quota_ok is kept as a register of INUSE < QUOTA so that the pick starts
-  // from a flop. pf_take arrives late, so both outcomes are compared ahead.
-  logic [7:0] quota [TENANTS];
-  logic [7:0] inuse [TENANTS];
-  logic       quota_write;
+  // from a flop. Both outcomes of pf_take are compared ahead.
+  logic [7:0]         quota [TENANTS];
+  logic [7:0]         inuse [TENANTS];
+  logic               quota_write;
+  logic [TENANTS-1:0] quota_flips;
+  logic [TENANTS-1:0] full_if_taken;
 
   assign quota_write = reg_wr_en && reg_wr_addr[CFG_ADDR_BITS-1:4] == REG_QUOTA[CFG_ADDR_BITS-1:4];
 
@@ -361,6 +446,10 @@ module apc_prefetch
     assign inuse[tenant] = inuse_value;
     assign quota_ok[tenant] = under_quota;
 
+    // A take flips the state only when it fills the quota
+    assign quota_flips[tenant] = under_if_not != under_quota;
+    assign full_if_taken[tenant] = !under_if_taken;
+
     // Checks
     always @(posedge clk) begin
       if (!rst) begin
@@ -368,6 +457,9 @@ module apc_prefetch
       end
     end
   end
+
+  assign quota_moved = |quota_flips;
+  assign quota_reached = pf_take && full_if_taken[pf_tenant];
 
   // Dropped hints
   // A new hint is lost when it has no place, or when the queue is full and
@@ -423,6 +515,8 @@ module apc_prefetch
       assert (!remove_now || pf_valid);
       assert ((slot_valid & (slot_valid + 1'b1)) == '0);
       assert ((taken & (taken - 1'b1)) == '0);
+      assert (step_before(new_hint.step, slot_hint[0].step) == step_earlier(new_hint.step, slot_hint[0].step));
+      assert (!pf_valid || (offer_slot & slot_valid & ~taken) != '0);
     end else if (!rst_ready) begin
       assert (sweep_busy);
     end

@@ -43,52 +43,61 @@ module apc_release
 
   assign port_valid = port_offered && port_ready_shown;
 
-  // Places after compaction
-  // An entry that stays moves to the place given by the number of staying
-  // entries ahead of it. The new release goes behind all of them.
-  logic [DEPTH-1:0]      staying;
-  logic [DEPTH-1:0][2:0] place;
-  logic [3:0]            stay_count;
-  logic [3:0]            count_next;
+  // Compaction
+  // Each staying entry moves towards entry 0 by the number of releases that
+  // leave ahead of it. The move is made in three steps of 1, 2 and 4 places,
+  // lowest count bit first. Two entries never meet on one place, and each
+  // step waits only for its own bit of the count, because rel_pop comes late
+  // out of the coalescing compare in issue.
+  logic [DEPTH-1:0]                 staying;
+  logic [DEPTH-1:0][2:0]            gone_ahead;
+  logic [DEPTH-1:0]                 stage_valid [4];
+  logic [DEPTH-1:0][FRAME_BITS-1:0] stage_frame [4];
+  logic [DEPTH-1:0][2:0]            stage_shift [4];
 
   assign staying = rel_valid & ~rel_pop;
 
   always_comb begin
     for (int slot = 0; slot < DEPTH; slot++) begin
-      place[slot] = '0;
-      for (int ahead = 0; ahead < DEPTH; ahead++) begin
-        if (ahead < slot) begin
-          place[slot] = place[slot] + {2'b00, staying[ahead]};
-        end
+      gone_ahead[slot] = '0;
+      for (int ahead = 0; ahead < slot; ahead++) begin
+        gone_ahead[slot] = gone_ahead[slot] + {2'b00, rel_pop[ahead]};
       end
     end
   end
 
   always_comb begin
-    stay_count = '0;
-    for (int slot = 0; slot < DEPTH; slot++) begin
-      stay_count = stay_count + {3'b000, staying[slot]};
+    stage_valid[0] = staying;
+    stage_frame[0] = rel_frame;
+    stage_shift[0] = gone_ahead;
+    for (int stage = 0; stage < 3; stage++) begin
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        logic stays_here;
+        logic from_above;
+        stays_here = stage_valid[stage][slot] && !stage_shift[stage][slot][stage];
+        from_above = slot + (1 << stage) < DEPTH && stage_valid[stage][slot + (1 << stage)] && stage_shift[stage][slot + (1 << stage)][stage];
+        stage_valid[stage + 1][slot] = stays_here || from_above;
+        stage_frame[stage + 1][slot] = from_above ? stage_frame[stage][slot + (1 << stage)] : stage_frame[stage][slot];
+        stage_shift[stage + 1][slot] = from_above ? stage_shift[stage][slot + (1 << stage)] : stage_shift[stage][slot];
+      end
     end
   end
 
-  assign count_next = stay_count + {3'b000, port_valid};
-
   // Next contents
+  // The staying entries now sit in order from entry 0, and the new release
+  // goes into the first entry behind them.
+  logic [DEPTH-1:0]                 kept;
+  logic [DEPTH-1:0]                 after_kept;
   logic [DEPTH-1:0][FRAME_BITS-1:0] frame_next;
   logic [DEPTH-1:0]                 valid_next;
 
+  assign kept = stage_valid[3];
+  assign after_kept = ~kept & {kept[DEPTH-2:0], 1'b1};
+
   always_comb begin
     for (int slot = 0; slot < DEPTH; slot++) begin
-      frame_next[slot] = '0;
-      for (int source = 0; source < DEPTH; source++) begin
-        if (source >= slot && staying[source] && place[source] == 3'(slot)) begin
-          frame_next[slot] = frame_next[slot] | rel_frame[source];
-        end
-      end
-      if (port_valid && stay_count == 4'(slot)) begin
-        frame_next[slot] = frame_next[slot] | port_frame;
-      end
-      valid_next[slot] = count_next > 4'(slot);
+      frame_next[slot] = kept[slot] ? stage_frame[3][slot] : port_frame;
+      valid_next[slot] = kept[slot] || (port_valid && after_kept[slot]);
     end
   end
 
@@ -153,7 +162,8 @@ module apc_release
   always @(posedge clk) begin
     if (!rst) begin
       assert ((rel_pop & ~rel_valid) == '0);
-      assert (!(port_valid && stay_count == 4'(DEPTH)));
+      assert (!(port_valid && &kept));
+      assert ($countones(kept) == $countones(staying));
       assert ((rel_valid & (rel_valid + 1'b1)) == '0);
     end else if (!rst_ready) begin
       assert (sweep_busy);
