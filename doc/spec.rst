@@ -502,7 +502,7 @@ The size is set by ``PREFETCH_DEPTH``, which may lie between 24 and 48 without
 any effect on throughput. The plan was 40 entries and about 48,000 placed
 cells. The first placement (run p1) counted 44,663 cells at 40 entries, and
 every entry costs about 300 cells, so ``PREFETCH_DEPTH`` is 48, which placed
-at 46,953 cells (run p2). The units came out in a different balance from the
+at 46,953 cells (run p2) and at 46,852 after the timing changes (run p3). The units came out in a different balance from the
 plan's estimates.
 
 .. list-table::

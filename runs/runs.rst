@@ -40,4 +40,15 @@ Overflow and DRC are not measured before routing.
      - 46,953
      - 53.1%
 
-Records: ``p1_p2_prefetch_loop.rst``.
+   * - p3
+     - 2f226ec
+     - place, ``PREFETCH_DEPTH`` 48
+     - +30.7
+     - 0.0
+     - +19.3
+     - not run
+     - not run
+     - 46,852
+     - 52.0%
+
+Records: ``p1_p2_prefetch_loop.rst``, ``p3_loops_cut.rst``.
