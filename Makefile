@@ -15,7 +15,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 
 .DEFAULT_GOAL := place
 
-.PHONY: kit synth floorplan place global-place check-floorplan ci model sim clean sources picture
+.PHONY: kit synth floorplan place cts global-place check-floorplan ci model sim clean sources picture
 
 kit: $(KIT)
 
@@ -24,6 +24,8 @@ synth: $(OUT)/synth.v
 floorplan: $(OUT)/floorplan.odb
 
 place: $(OUT)/place.odb
+
+cts: $(OUT)/cts.odb
 
 global-place: $(OUT)/global_place.odb
 
@@ -48,6 +50,10 @@ $(OUT)/place.odb: $(OUT)/floorplan.odb flow/place.tcl flow/pins.tcl $(FLOW_SDC) 
 	@mkdir -p $(LOGS)
 	SDC=$(FLOW_SDC) $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/place.log | grep '^place:\|ERROR'
 
+$(OUT)/cts.odb: $(OUT)/place.odb flow/cts.tcl flow/platform.tcl $(FLOW_SDC) constraints/apc_common.sdc
+	@mkdir -p $(LOGS)
+	SDC=$(FLOW_SDC) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log | grep '^cts:\|ERROR'
+
 $(OUT)/global_place.odb: $(OUT)/floorplan.odb flow/place.tcl flow/pins.tcl $(FLOW_SDC) constraints/apc_common.sdc
 	@mkdir -p $(LOGS)
 	SDC=$(FLOW_SDC) PLACE_STOP=global $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/global_place.log | grep '^place:\|ERROR\|^tns\|^wns'
@@ -59,7 +65,7 @@ check-floorplan:
 
 # Landing checks: sign-off on the sources, then the flow through global placement with its own and early checks
 ci:
-	signoff run signoff/apc.toml --only lock,design,bench
+	signoff run signoff/apc.toml --only lock,design,bench,mutants
 	$(MAKE) global-place
 	$(MAKE) check-floorplan PLACED=$(OUT)/global_place.odb
 	signoff run signoff/apc.toml --early $(OUT)/global_place.odb

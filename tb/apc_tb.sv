@@ -103,6 +103,8 @@ module apc_tb;
   int query_pool[$];
   int query_list0[$];
   int query_list1[$];
+  int watch_frame[$];
+  longint watch_due[$];
   bit query_valid_pipe[2][2];
   int query_frame_pipe[2][2];
   longint query_edge_pipe[2][2];
@@ -138,6 +140,9 @@ module apc_tb;
   bit dma_in_order = 0;
   int dma_error_pm = 0;
   int dma_stale_pm = 0;
+  int cpl_since_empty = 0;
+  int cpl_quiet = 0;
+  longint cpl_rule_from = 0;
   bit desc_presenting = 0;
   longint desc_present_start = 0;
   bit [127:0] desc_present_data = '0;
@@ -367,6 +372,10 @@ module apc_tb;
     if (query_list1.size() > 0 && core_ready_seen) begin
       cmp_q1_valid = 1'b1;
       cmp_q1_frame = 10'(query_list1.pop_front());
+    end else if (core_ready_seen && watch_frame.size() > 0 && watch_due[0] <= cycle + 1) begin
+      cmp_q1_valid = 1'b1;
+      cmp_q1_frame = 10'(watch_frame.pop_front());
+      void'(watch_due.pop_front());
     end else if (core_ready_seen && rst_n && held.size() > 0 && chance(query_pct)) begin
       cmp_q1_valid = 1'b1;
       cmp_q1_frame = 10'(held[$urandom_range(held.size() - 1)]);
@@ -396,6 +405,8 @@ module apc_tb;
     query_pool.delete();
     query_list0.delete();
     query_list1.delete();
+    watch_frame.delete();
+    watch_due.delete();
     latency_armed = 0;
   end
 
@@ -450,6 +461,16 @@ module apc_tb;
     desc_valid_seen = dma_desc_valid;
     cpl_ready_seen = dma_cpl_ready;
 
+    // An empty completion FIFO and the port register behind dma_cpl_ready take
+    // eight completions before ready may fall. The FIFO counts as empty after
+    // 24 quiet NoC cycles, and the rule is not applied near a reset.
+    if (!rst_n || !noc_rst_n) cpl_rule_from = noc_cycle + 60;
+    if (dma_cpl_valid && !dma_cpl_ready && noc_cycle > cpl_rule_from && cpl_since_empty < 8)
+      fail($sformatf("dma_cpl_ready is low after only %0d completions into an empty completion FIFO", cpl_since_empty));
+    if (dma_cpl_valid) cpl_quiet = 0;
+    else if (++cpl_quiet >= 24) cpl_since_empty = 0;
+    if (dma_cpl_valid && dma_cpl_ready) cpl_since_empty++;
+
     // descriptor port
     if (dma_desc_valid && noc_rst_n) begin
       if (!desc_presenting) begin
@@ -481,6 +502,11 @@ module apc_tb;
       end else if (cpl_current != null) begin
         cpl_current.t_cpl_ns = $realtime;
         model.on_completion(cpl_current, cpl_current_error, cycle);
+        // the frame is queried once the completion must have taken effect
+        if (!cpl_current.old) begin
+          watch_frame.push_back(cpl_current.frame);
+          watch_due.push_back(cycle + CPL_SETTLE);
+        end
         foreach (dma_open[i]) begin
           if (dma_open[i] == cpl_current) begin
             dma_open.delete(i);

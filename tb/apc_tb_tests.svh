@@ -567,6 +567,7 @@
     int failed_frame;
     int tickets[64];
     int misses[64];
+    int pages[8];
 
     write_desc(4, 32'h0040_0000, 0, 4);
     write_desc(9, 32'h0090_0000, 0, 5);
@@ -652,6 +653,25 @@
     wait_fills_done();
     release_all();
 
+    // each way in turn ages to 47 while the others stay between 40 and 46
+    set = empty_set(7'h14);
+    fill_set(4, set, 0, frames);
+    wait_fills_done();
+    release_all();
+    for (int w = 0; w < 8; w++) pages[w] = set_page(4, set, w);
+    for (int oldest = 0; oldest < 8; oldest++) begin
+      void'(push_lookup(4, pages[oldest]));
+      for (int w = 0; w < 8; w++) if (w != oldest) void'(push_lookup(4, pages[w]));
+      for (int i = 0; i < 40; i++) void'(push_lookup(4, pages[(oldest + 1) % 8]));
+      wait_idle(10);
+      release_all();
+      pages[oldest] = set_page(4, set, 16 + oldest);
+      lookup(4, pages[oldest], o);
+      expect_outcome(o, MISS_FILLING, set * 8 + oldest, $sformatf("miss with way %0d at age 47 and the others from 40 to 46", oldest));
+      wait_fills_done();
+      release_all();
+    end
+
     // a failed page whose pins are gone
     dma_hold = 1;
     lookup(9, 12'h020, o);
@@ -689,6 +709,22 @@
     model.strict_tags = 0;
     release_all();
 
+    // Bursts of nine completions into an idle completion FIFO, which the
+    // NoC-side monitor holds to its depth. Nine steps the FIFO's pointers
+    // through every start position in sixteen bursts.
+    for (int burst = 0; burst < 16; burst++) begin
+      dma_hold = 1;
+      for (int i = 0; i < 9; i++) void'(push_lookup(9, set_page(9, 7'h40 + i, 5'(2 + burst))));
+      wait_idle(10);
+      for (int guard = 0; dma_open.size() < 9 && guard < 500; guard++) tick(1);
+      expect_equal(dma_open.size(), 9, "descriptors held for a burst of completions");
+      tick(30);
+      foreach (dma_open[i]) dma_open[i].release_now = 1;
+      dma_hold = 0;
+      wait_fills_done();
+      release_all();
+    end
+
     // a release of a frame with no pins
     rel_queue.push_back(set * 8 + 3);
     wait_idle(REL_SETTLE);
@@ -710,6 +746,23 @@
 
     write_desc(10, 32'h00A0_0000, 0, 1);
     write_desc(11, 32'h00B0_0000, 1, 2);
+
+    // completions leave the other frames of their set alone, in the first and last sets
+    for (int pass = 0; pass < 2; pass++) begin
+      set = pass == 0 ? 0 : 127;
+      dma_hold = 1;
+      fill_set(11, set, 24, frames);
+      for (int i = 0; i < 8; i++) begin
+        int way;
+        way = pass == 0 ? 7 - i : i;
+        complete_frame(frames[way], way == 5);
+        tick(CPL_SETTLE);
+        for (int w = 0; w < 8; w++) query_list0.push_back(frames[w]);
+      end
+      tick(12);
+      dma_hold = 0;
+      release_all();
+    end
 
     // an error completion shows as failed on both query ports
     dma_hold = 1;
@@ -1138,6 +1191,166 @@
     model.inuse_exact = 0;
     model.exact_prefetch = 0;
     release_all();
+
+    picks_behind_blocked(depth, drops);
+    late_hints_behind_blocked(depth);
+  endtask
+
+  // Tenant 12 holds the front of the queue at a quota of 0, so the four hints
+  // of tenant 13 behind it are picked from deeper and deeper slots, and they
+  // must still leave in step order. Tenant 12 names adapter 28, whose
+  // descriptor is not valid, so its hints drain afterwards as errors without
+  // fills.
+  task automatic picks_behind_blocked(int depth, int drops);
+    bit [15:0] value;
+    int pages[4];
+    int mark;
+    int guard;
+
+    cfg_write(REG_QUOTA + 12, 0);
+    cfg_write(REG_QUOTA + 13, 0);
+    dma_error_pm = 1000;
+
+    // hints that each sort first fill the queue to the same depth
+    for (int i = 0; i < depth + 3; i++) push_hint(16'h1000 + depth + 3 - i, 12, 28, i);
+    drops += 3;
+    wait_idle(4);
+    model.hint_drop_lo = drops;
+    model.hint_drop_hi = drops;
+    cfg_read(REG_HINT_DROP, value);
+    cfg_write(REG_QUOTA + 12, 255);
+    tick(depth + 20);
+    cfg_write(REG_QUOTA + 12, 0);
+
+    for (int quota = 2; quota > 0; quota--) begin
+      for (int blocked = 0; blocked <= depth - 4; blocked++) begin
+        for (int i = 0; i < blocked; i++) push_hint(16'h1000 + i, 12, 28, i);
+        for (int j = 0; j < 4; j++) begin
+          pages[j] = 12'h800 + 12'h100 * quota + 4 * blocked + j;
+          push_hint(16'h1000 + blocked + j, 13, 22, pages[j]);
+        end
+
+        // a full queue drops new hints that sort after its last entry
+        if (blocked == depth - 4) begin
+          push_hint(16'h1000 + depth, 12, 28, 12'h0FF);
+          push_hint(16'h1000 + depth + 1, 12, 28, 12'h0FE);
+          drops += 2;
+        end
+        wait_idle(4);
+        model.hint_drop_lo = drops;
+        model.hint_drop_hi = drops;
+        cfg_read(REG_HINT_DROP, value);
+
+        // Tenant 13 goes first, two or one at a time. Its fills fail, the
+        // newest first once no descriptor has come for six cycles, so a hint
+        // that was issued twice would show as a refill.
+        mark = desc_log.size();
+        dma_hold = 1;
+        cfg_write(REG_QUOTA + 13, quota);
+        guard = 0;
+        while ((desc_log.size() - mark < 4 || dma_open.size() > 0) && guard < 600) begin
+          desc_obs newest;
+          bit pending;
+          newest = null;
+          pending = 0;
+          foreach (dma_open[i]) begin
+            pending |= dma_open[i].release_now;
+            newest = dma_open[i];
+          end
+          if (!pending && newest != null) begin
+            if (cycle - newest.t_seen >= 6) newest.release_now = 1;
+          end
+          tick(1);
+          guard++;
+        end
+        dma_hold = 0;
+        wait_fills_done();
+        tick(20);
+        expect_equal(desc_log.size() - mark, 4, $sformatf("prefetches of four hints behind %0d blocked ones", blocked));
+        for (int j = 0; j < 4 && mark + j < desc_log.size(); j++) begin
+          if (desc_log[mark + j].address != hbm_address(32'h0202_0000, 12'(pages[j]), 0))
+            fail($sformatf("behind %0d blocked hints, prefetch %0d fetched address 0x%011h, expected page 0x%03h", blocked, j,
+                           desc_log[mark + j].address, pages[j]));
+        end
+        cfg_write(REG_QUOTA + 13, 0);
+
+        // then tenant 12 drains as errors
+        if (blocked > 0) begin
+          cfg_write(REG_QUOTA + 12, 255);
+          tick(blocked + 20);
+          cfg_write(REG_QUOTA + 12, 0);
+        end
+      end
+    end
+    model.settle_hints(drops);
+    dma_error_pm = 0;
+  endtask
+
+  // Hints of every tenant behind a run of blocked ones, sent one at a time.
+  // Each step differs from the demand step in one bit, or by a random amount,
+  // so every stage of the late check is tried in every slot. A late hint must
+  // count exactly once in HINT_DROP, and any other must fetch its page before
+  // the next hint comes.
+  task automatic late_hints_behind_blocked(int depth);
+    outcome_t o;
+    bit [15:0] value;
+    bit [15:0] demand[2];
+    int drops;
+    int page;
+
+    demand = '{16'h5555, 16'h2AAA};
+    cfg_read(REG_HINT_DROP, value);
+    drops = int'(value);
+    page = 12'h400;
+    for (int t = 0; t < 16; t++) cfg_write(REG_QUOTA + t, 255);
+    for (int blocked = 0; blocked < depth - 1; blocked++) begin
+      int held_tenant;
+      held_tenant = 12 + blocked % 2;
+      cfg_write(REG_QUOTA + held_tenant, 0);
+      for (int i = 0; i < blocked; i++) push_hint(16'h0900 + i, held_tenant, 28, i);
+      for (int pass = 0; pass < 2; pass++) begin
+        step_now = demand[pass];
+        lookup(300, 1, o);
+        for (int k = 0; k < 23; k++) begin
+          bit [15:0] step;
+          int tenant;
+          int mark;
+          step = k < 15 ? demand[pass] ^ (16'd1 << k) : demand[pass] + 16'(random_in(-4096, 4096));
+          tenant = (blocked + 2 * pass + k) % 16;
+          if (tenant == held_tenant) tenant = 14;
+          mark = desc_log.size();
+          push_hint(int'(step), tenant, 23, page);
+
+          // register reads that keep issue busy while the hint is offered
+          tick(3);
+          void'(push_cfg_read(REG_HINT_DROP));
+          void'(push_cfg_read(REG_HINT_DROP));
+          if (step_earlier(step, demand[pass])) begin
+            drops++;
+            tick(8);
+            expect_equal(desc_log.size() - mark, 0, $sformatf("descriptors from a late hint in slot %0d", blocked));
+          end else begin
+            for (int guard = 0; desc_log.size() == mark && guard < 60; guard++) tick(1);
+            if (desc_log.size() != mark + 1 || desc_log[mark].address != hbm_address(32'h0203_0000, 12'(page), 0))
+              fail($sformatf("hint of tenant %0d with step 0x%04h in slot %0d did not fetch page 0x%03h on its own", tenant, step,
+                             blocked, page));
+          end
+          page++;
+        end
+        wait_idle(10);
+        model.hint_drop_lo = drops;
+        model.hint_drop_hi = drops;
+        cfg_read(REG_HINT_DROP, value);
+      end
+
+      // the blocked hints leave as errors once they are not late
+      step_now = 16'h0800;
+      lookup(300, 1, o);
+      cfg_write(REG_QUOTA + held_tenant, 255);
+      tick(blocked + 20);
+    end
+    wait_fills_done();
+    model.settle_hints(drops);
   endtask
 
   // Configuration traffic with back-pressure on both output ports
@@ -1327,6 +1540,27 @@
       check_after_core_reset(page + 1);
       page += 2;
     end
+
+    // With test_mode at 1 each internal reset follows its reset pin directly,
+    // so scan can control it. The readies must then stay up until rst_n falls
+    // and be down on the first edge after it.
+    wait_idle(20);
+    test_mode = 1'b1;
+    tick(4);
+    if (!sched_req_ready || !sched_hint_ready || !cmp_rel_ready) fail("a core ready fell when test_mode rose with rst_n high");
+    off_edge();
+    rst_n = 1'b0;
+    @(posedge clk);
+    @(negedge clk);
+    if (sched_req_ready || sched_hint_ready || cmp_rel_ready)
+      fail("with test_mode at 1 a core ready is still high on the first edge after rst_n fell");
+    #(19.0);
+    off_edge();
+    rst_n = 1'b1;
+    wait_core_ready();
+    tick(4);
+    test_mode = 1'b0;
+    check_after_core_reset(page + 1);
   endtask
 
   // NoC reset alone
