@@ -51,4 +51,16 @@ Overflow and DRC are not measured before routing.
      - 46,852
      - 52.0%
 
-Records: ``p1_p2_prefetch_loop.rst``, ``p3_loops_cut.rst``.
+   * - c1
+     - 2f226ec with ``flow/cts.tcl``
+     - clock tree, repaired
+     - +1.2
+     - 0.0
+     - +8.1 (FF)
+     - not run
+     - not run
+     - 53,387
+     - 55.3%
+
+Records: ``p1_p2_prefetch_loop.rst``, ``p3_loops_cut.rst``,
+``c1_first_tree.rst``.

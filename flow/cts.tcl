@@ -1,0 +1,213 @@
+# Clock tree of apc: trees for clk and noc_clk, SRAM clocks on the register tree, setup and hold repair, reports
+source flow/platform.tcl
+set_thread_count 4
+
+set out_dir build/apc
+set reports $out_dir/reports
+file mkdir $reports
+
+# Setup is judged at SS and hold at FF. The SRAMs have one view, read into both corners.
+define_corners ss ff
+read_db $out_dir/place.odb
+foreach lib [concat [corner_libs SS L] [corner_libs SS SL] $macro_libs] {
+  read_liberty -corner ss $lib
+}
+foreach lib [concat [corner_libs FF L] [corner_libs FF SL] $macro_libs] {
+  read_liberty -corner ff $lib
+}
+set block [ord::get_db_block]
+
+# Constraints, read once with ideal clocks and again on the built tree. Any warning fails, as in placement.
+proc read_constraints {} {
+  set ::sdc_warnings {}
+  rename ::sta::sta_warn ::sta::sta_warn_reported
+  proc ::sta::sta_warn {id message} {
+    lappend ::sdc_warnings "STA-$id $message"
+    ::sta::sta_warn_reported $id $message
+  }
+  read_sdc $::env(SDC)
+  rename ::sta::sta_warn {}
+  rename ::sta::sta_warn_reported ::sta::sta_warn
+  if {[llength $::sdc_warnings]} {
+    utl::error FLW 30 "The constraints warned: [join $::sdc_warnings {; }]"
+  }
+
+  # Scan enable and test mode stay free for repair, as in placement, and scan enable counts from the
+  # register edge rather than from the port budget.
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set_false_path -from [get_ports test_mode]
+  set_input_delay 0 {*}[at_mean_arrival clk] [get_ports scan_en]
+}
+read_constraints
+
+source $kit_dir/setRC_m7.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# The platform's clock wire estimate is 51 ohm/um. The trunks will be routed near M5, which has 19.
+set_wire_rc -clock -layer M5
+
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+
+# SRAM clock pins off the net
+# The tree builder would give the macros a tree of their own, clocked well apart from the flops that
+# talk to them. Their pins are taken off the net here and hung on the nearest register leaf afterwards.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      lappend sram_clocks $iterm $net
+      $iterm disconnect
+    }
+  }
+}
+
+# Trees
+clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable \
+  -dont_use_dummy_load
+
+# SRAM clock pins back on the register tree
+# A leaf is a net below the root reached through tree buffers alone, never through a clock gate,
+# that clocks at least one flop.
+foreach {iterm root} $sram_clocks {
+  set leaves {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set flops 0
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set master [[[$load getInst] getMaster] getName]
+      if {[string match BUF* $master]} {
+        set output [[[$load getInst] findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } elseif {[string match SDF* $master]} {
+        incr flops
+      }
+    }
+    if {$flops} {
+      lappend leaves $net
+    }
+  }
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    foreach driver [$leaf getITerms] {
+      if {[$driver isOutputSignal]} {
+        lassign [$driver getAvgXY] found x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 31 "No register leaf for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  $iterm connect $best
+  puts [format "cts: %s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double([$block getDefUnits])}]]
+}
+
+# Port budgets move to the mean register arrival once clocks are propagated
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+detailed_placement
+estimate_parasitics -placement
+
+proc slack_figures {} {
+  return [list \
+    [sta::worst_slack -corner ss -max] [sta::total_negative_slack -corner ss -max] \
+    [sta::worst_slack -corner ff -min] [sta::total_negative_slack -corner ff -min]]
+}
+set tree_figures [slack_figures]
+puts [format "cts: on the tree, setup %.1f ps (total %.1f) at SS, hold %.1f ps (total %.1f) at FF" {*}$tree_figures]
+report_clock_skew -corner ss > $reports/cts_clock_before_repair.txt
+report_checks -path_delay max -corner ss -group_path_count 5 -digits 1 > $reports/cts_setup_before_repair.txt
+report_checks -path_delay min -corner ff -group_path_count 5 -digits 1 > $reports/cts_hold_before_repair.txt
+
+# Repair, setup first, then hold with margin at every corner
+set cells_before [llength [$block getInsts]]
+repair_timing -setup
+set setup_insts [llength [$block getInsts]]
+repair_timing -hold -hold_margin 20
+set hold_buffers [expr {[llength [$block getInsts]] - $setup_insts}]
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Reports, setup at SS and hold at FF
+report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $reports/cts_setup_paths.txt
+report_checks -path_delay min -corner ff -group_path_count 5 -digits 1 > $reports/cts_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt
+report_clock_skew -setup -corner ss > $reports/cts_clock.txt
+report_clock_skew -hold -corner ff >> $reports/cts_clock.txt
+report_clock_latency -scenes ss >> $reports/cts_clock.txt
+report_clock_latency -scenes ff >> $reports/cts_clock.txt
+
+set final_figures [slack_figures]
+set slack [open $reports/cts_slack.txt w]
+puts $slack [format "setup at SS, before repair %.1f ps, total %.1f ps" {*}[lrange $tree_figures 0 1]]
+puts $slack [format "hold at FF, before repair %.1f ps, total %.1f ps" {*}[lrange $tree_figures 2 3]]
+puts $slack [format "setup at SS, after repair %.1f ps, total %.1f ps" {*}[lrange $final_figures 0 1]]
+puts $slack [format "hold at FF, after repair %.1f ps, total %.1f ps" {*}[lrange $final_figures 2 3]]
+close $slack
+
+set cells 0
+set slvt 0
+set area 0
+set clock_buffers 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+  if {[string match clkbuf* [$inst getName]] || [string match delaybuf* [$inst getName]]} {
+    incr clock_buffers
+  }
+}
+set core_box [$block getCoreArea]
+set summary [open $reports/cts_summary.txt w]
+foreach {label value} [list \
+  "worst setup slack at SS (ps)" [format %.1f [lindex $final_figures 0]] \
+  "total negative setup slack (ps)" [format %.1f [lindex $final_figures 1]] \
+  "worst hold slack at FF (ps)" [format %.1f [lindex $final_figures 2]] \
+  "total negative hold slack (ps)" [format %.1f [lindex $final_figures 3]] \
+  "clk mean insertion, SS and FF (ps)" [format "%.1f %.1f" [mean_clock_arrival clk ss] [mean_clock_arrival clk ff]] \
+  "noc_clk mean insertion, SS and FF (ps)" [format "%.1f %.1f" [mean_clock_arrival noc_clk ss] [mean_clock_arrival noc_clk ff]] \
+  "clock buffers" $clock_buffers \
+  "hold buffers" $hold_buffers \
+  "utilization, cells, taps and macros" [format %.1f%% [expr {100.0 * $area / [$core_box area]}]] \
+  "standard cells" $cells \
+  "SLVT cells" [format "%d (%.1f%%)" $slvt [expr {100.0 * $slvt / $cells}]]] {
+  puts [format "cts: %-38s %s" $label $value]
+  puts $summary [format "%-38s %s" $label $value]
+}
+close $summary
+if {$slvt > 0.28 * $cells} {
+  utl::error FLW 32 "SLVT cells exceed 28%"
+}
+
+write_db $out_dir/cts.odb
