@@ -263,7 +263,7 @@ below zero leaves it at zero and adds one to ``REL_UNDERFLOW``.
 Prefetch
 ~~~~~~~~
 
-Hints are held in a queue of ``PREFETCH_DEPTH`` entries (40), sorted by step
+Hints are held in a queue of ``PREFETCH_DEPTH`` entries (48), sorted by step
 from the earliest, with ties kept in arrival order. Steps are compared with
 wrap-around: step ``a`` is earlier than ``b`` when ``(a - b) mod 2^16`` is at
 least ``2^15``. A new hint is inserted at its place. When the queue is full, a
