@@ -197,3 +197,21 @@ the testbench run, CI check or model run that covers the case.
      - CMP forwards only the bits that WB and WB2 clear and takes every other
        bit from the row read at the end of IS.
      - hazards, model apc_pipeline
+
+Known weaknesses
+----------------
+
+These were found by reasoning or by the models and are not fixed.
+
+- The descriptor version is 8 bits. An entry of an adapter that stays in the
+  directory, unevicted, while its descriptor is rewritten 256 times matches
+  again and hits the old page.
+- The fill generation is one bit, so a completion two uses of its tag old
+  matches. This is safe only because the DMA engine cancels its accepted work
+  on a NoC reset and completes every other descriptor once.
+- A clock that is stopped for the whole of a reset pulse leaves its FIFO half
+  unflushed. The minimum pulse rule excludes it.
+- A steady stream of one hint every cycle holds prefetch issue back until it
+  pauses, because every insert withholds the registered offer for a cycle.
+- On the first clock tree (run c1) the gated and ungated leaves of ``clk``
+  are about 55 ps apart at FF, which costs 5,358 hold buffers.
