@@ -260,7 +260,7 @@ Frame queries
 A query presented with ``cmp_qN_valid`` at 1 in cycle ``c`` is answered in
 cycle ``c + 2`` with ``cmp_qN_ans_valid`` at 1. ``cmp_qN_ans_filled`` is 1 when
 the frame's data is in place and ``cmp_qN_ans_failed`` when its last fill
-ended with an error. The answer shows the frame's state after every update
+ended with an error. In a cycle without an answer both bits are 0. The answer shows the frame's state after every update
 made by the edge that ends cycle ``c``. A query has no ready signal and is never
 refused. Both query ports may ask for any frame in any cycle.
 

@@ -98,6 +98,7 @@ module apc_scoreboard
   end
 
   // Answers
+  // Without a query both answer bits are 0, so no frame input that is not valid reaches them.
   // A query registered at the edge that ends its cycle reads the rows after
   // every update of that edge, so no same-edge bypass is needed.
   always_ff @(posedge clk) begin
@@ -110,11 +111,11 @@ module apc_scoreboard
       cmp_q1_ans_failed <= 1'b0;
     end else begin
       cmp_q0_ans_valid <= query0_valid;
-      cmp_q0_ans_filled <= row_filled[query0_frame[FRAME_BITS-1:WAY_BITS]][query0_frame[WAY_BITS-1:0]];
-      cmp_q0_ans_failed <= row_failed[query0_frame[FRAME_BITS-1:WAY_BITS]][query0_frame[WAY_BITS-1:0]];
+      cmp_q0_ans_filled <= query0_valid & row_filled[query0_frame[FRAME_BITS-1:WAY_BITS]][query0_frame[WAY_BITS-1:0]];
+      cmp_q0_ans_failed <= query0_valid & row_failed[query0_frame[FRAME_BITS-1:WAY_BITS]][query0_frame[WAY_BITS-1:0]];
       cmp_q1_ans_valid <= query1_valid;
-      cmp_q1_ans_filled <= row_filled[query1_frame[FRAME_BITS-1:WAY_BITS]][query1_frame[WAY_BITS-1:0]];
-      cmp_q1_ans_failed <= row_failed[query1_frame[FRAME_BITS-1:WAY_BITS]][query1_frame[WAY_BITS-1:0]];
+      cmp_q1_ans_filled <= query1_valid & row_filled[query1_frame[FRAME_BITS-1:WAY_BITS]][query1_frame[WAY_BITS-1:0]];
+      cmp_q1_ans_failed <= query1_valid & row_failed[query1_frame[FRAME_BITS-1:WAY_BITS]][query1_frame[WAY_BITS-1:0]];
     end
   end
 
