@@ -141,8 +141,9 @@ check_power_grid -net VSS -dont_require_terminals -floorplanning
 global_placement -skip_io -density 0.60
 source flow/pins.tcl
 
-# Chain stitching by location belongs here, where every flop has a place and the pins are fixed.
-# Until then each scan input takes its own flop's output.
+# Scan chains by location, then the scan pins again beside the chain ends
+source flow/scan_stitch.tcl
+source flow/pins.tcl
 
 # Timing-driven placement
 global_placement -timing_driven -routability_driven -density 0.60

@@ -216,18 +216,86 @@ foreach cell [all_registers -cells] {
     fail "[get_full_name $cell] ($master) is not a scan flop"
   }
 }
-foreach clock {clk noc_clk} chains {15 1} {
-  set flops 0
-  foreach cell [all_registers -cells -edge_triggered -clock $clock] {
-    if {[get_property $cell ref_name] ni $macro_masters} {
-      incr flops
+# Chains traced from each scan input through SI and QN to its scan output: one clock domain each, at
+# most 700 flops, every flop on exactly one chain, and no chain ending on a synchronizer stage
+# The flop or scan output that a net reaches through buffers alone, or "" for none, or "several"
+proc chain_successor {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach term [$net getBTerms] {
+      if {[string match scan_out* [$term getName]]} {
+        lappend found $term
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDF* $master] && $pin eq "SI"} {
+        lappend found $inst
+      } elseif {[string match BUF* $master] && $pin eq "A" && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
     }
   }
-  set length [expr {($flops + $chains - 1) / $chains}]
-  puts "check_floorplan: $flops flops on $clock in $chains chains of up to $length"
-  if {$length > 700} {
-    fail "chains on $clock would hold $length flops"
+  if {[llength $found] > 1} {
+    return several
   }
+  return [lindex $found 0]
+}
+
+set chained 0
+set on_chain [dict create]
+foreach bterm [lsort -dictionary [lmap term [$block getBTerms] { expr {[string match scan_in* [$term getName]] ? [$term getName] : [continue]} }]] {
+  set chain [string range $bterm 8 end-1]
+  set net [[$block findBTerm $bterm] getNet]
+  set flops {}
+  set clocks {}
+  set reached ""
+  while {$net ne "NULL" && [llength $flops] <= 1000} {
+    set next [chain_successor $net]
+    if {$next eq "" || $next eq "several"} {
+      set reached $next
+      break
+    }
+    if {[string match scan_out* [$next getName]]} {
+      set reached [$next getName]
+      break
+    }
+    lappend flops $next
+    lappend clocks [get_name [lindex [get_property [get_pins [$next getName]/CLK] clocks] 0]]
+    set net [[$next findITerm QN] getNet]
+  }
+  if {$reached ne "scan_out\[$chain\]"} {
+    fail "$bterm reaches [expr {$reached eq {} ? {no scan output} : $reached}] after [llength $flops] flops"
+    continue
+  }
+  set domains [lsort -unique $clocks]
+  puts "check_floorplan: chain $chain on $domains, [llength $flops] flops"
+  if {[llength $domains] != 1} {
+    fail "chain $chain mixes clocks $domains"
+  }
+  if {[llength $flops] > 700} {
+    fail "chain $chain holds [llength $flops] flops"
+  }
+  if {[regexp {(^|\.)(first_stage|stage)(\[\d+\])?(_reg)?(\[\d+\])?$} [[lindex $flops end] getName]]} {
+    fail "chain $chain ends on the synchronizer stage [[lindex $flops end] getName]"
+  }
+  foreach flop $flops {
+    if {[dict exists $on_chain [$flop getName]]} {
+      fail "[$flop getName] is on chains [dict get $on_chain [$flop getName]] and $chain"
+    }
+    dict set on_chain [$flop getName] $chain
+  }
+  incr chained [llength $flops]
+}
+set scan_flops [llength [get_cells -filter "ref_name =~ SDF*"]]
+puts "check_floorplan: $chained of $scan_flops scan flops on chains"
+if {$chained != $scan_flops} {
+  fail "[expr {$scan_flops - $chained}] scan flops are on no chain"
 }
 foreach cell [get_cells -filter "ref_name =~ SDF*"] {
   set enable [get_pins [get_full_name $cell]/SE]
