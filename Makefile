@@ -6,6 +6,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 DESIGN_JSON ?= design.json
 PREFETCH_DEPTH ?= 48
 FLOW_SDC ?= constraints/apc_func.sdc
+SDC_FILES := $(FLOW_SDC) constraints/apc_common.sdc flow/constraints.tcl flow/stage.tcl
 
 OUT := build/apc
 LOGS := $(OUT)/logs
@@ -15,7 +16,8 @@ OPENROAD := openroad -no_init -no_splash -exit
 
 .DEFAULT_GOAL := place
 
-.PHONY: kit synth floorplan place cts global-place check-floorplan ci model sim clean sources picture
+.PHONY: kit synth floorplan place cts global-place global-route route eco finish gds views handoff signoff \
+  check-floorplan xcheck scan-shift track-account cell-mix own-checks ci model sim clean sources picture
 
 kit: $(KIT)
 
@@ -28,6 +30,21 @@ place: $(OUT)/place.odb
 cts: $(OUT)/cts.odb
 
 global-place: $(OUT)/global_place.odb
+
+global-route: $(OUT)/global_route.odb
+
+route: $(OUT)/route.odb
+
+eco: $(OUT)/eco.odb
+
+finish: $(OUT)/final.odb
+
+gds: $(OUT)/final.gds
+
+views: $(OUT)/apc_ss.lib $(OUT)/apc_ff.lib
+
+# Hand-off views: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and SDC
+handoff: gds views
 
 $(KIT): flow/kit.py
 	python3 flow/kit.py build/kit
@@ -46,15 +63,45 @@ $(OUT)/floorplan.odb: $(OUT)/synth.v flow/floorplan.tcl flow/pins.tcl flow/platf
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log | grep '^floorplan:\|ERROR'
 
-$(OUT)/place.odb: $(OUT)/floorplan.odb flow/place.tcl flow/pins.tcl $(FLOW_SDC) constraints/apc_common.sdc
+$(OUT)/place.odb: $(OUT)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_order.tcl flow/pins.tcl $(FLOW_SDC) constraints/apc_common.sdc
 	@mkdir -p $(LOGS)
 	SDC=$(FLOW_SDC) $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/place.log | grep '^place:\|ERROR'
 
-$(OUT)/cts.odb: $(OUT)/place.odb flow/cts.tcl flow/platform.tcl $(FLOW_SDC) constraints/apc_common.sdc
+$(OUT)/cts.odb: $(OUT)/place.odb flow/cts.tcl flow/scan_reorder.tcl flow/scan_order.tcl flow/platform.tcl $(SDC_FILES)
 	@mkdir -p $(LOGS)
 	SDC=$(FLOW_SDC) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log | grep '^cts:\|ERROR'
 
-$(OUT)/global_place.odb: $(OUT)/floorplan.odb flow/place.tcl flow/pins.tcl $(FLOW_SDC) constraints/apc_common.sdc
+$(OUT)/global_route.odb: $(OUT)/cts.odb flow/global_route.tcl $(SDC_FILES)
+	@mkdir -p $(LOGS)
+	SDC=$(FLOW_SDC) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/global_route.log | grep '^global_route:\|ERROR'
+
+$(OUT)/route.odb: $(OUT)/global_route.odb flow/route.tcl $(SDC_FILES)
+	@mkdir -p $(LOGS)
+	SDC=$(FLOW_SDC) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log | grep '^route:\|ERROR'
+
+$(OUT)/eco_before.spef: $(OUT)/route.odb flow/extract.tcl
+	ODB=$(OUT)/route.odb SPEF=$@ $(OPENROAD) flow/extract.tcl > $(LOGS)/eco_extract.log 2>&1 || (tail -20 $(LOGS)/eco_extract.log; exit 1)
+
+$(OUT)/eco.odb: $(OUT)/route.odb $(OUT)/eco_before.spef flow/eco.tcl $(SDC_FILES)
+	@mkdir -p $(LOGS)
+	SDC=$(FLOW_SDC) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log | grep '^eco:\|ERROR'
+
+$(OUT)/final.odb: $(OUT)/eco.odb flow/finish.tcl $(SDC_FILES)
+	@mkdir -p $(LOGS)
+	SDC=$(FLOW_SDC) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log | grep '^finish:\|ERROR'
+
+# GDS from the final DEF and the kit's cell GDS, through the reduced-stack KLayout technology. The
+# SRAM views have no layout in the kit, so their cells stay empty.
+$(OUT)/final.gds: $(OUT)/final.odb $(KIT)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=apc -rd in_def=$(OUT)/final.def \
+	  -rd in_files="$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=build/kit/asap7_m7.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
+
+$(OUT)/apc_%.lib: $(OUT)/final.odb flow/views.tcl $(SDC_FILES)
+	CORNER=$(shell echo $* | tr a-z A-Z) SDC=$(FLOW_SDC) $(OPENROAD) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || (tail -20 $(LOGS)/views_$*.log; exit 1)
+
+$(OUT)/global_place.odb: $(OUT)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_order.tcl flow/pins.tcl $(FLOW_SDC) constraints/apc_common.sdc
 	@mkdir -p $(LOGS)
 	SDC=$(FLOW_SDC) PLACE_STOP=global $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/global_place.log | grep '^place:\|ERROR\|^tns\|^wns'
 
@@ -63,10 +110,43 @@ PLACED ?= $(OUT)/place.odb
 check-floorplan:
 	ODB=$(PLACED) SDC=$(FLOW_SDC) $(OPENROAD) scripts/check_floorplan.tcl
 
+# Four-state check that no control output is unknown after reset, on the synthesized netlist
+xcheck: $(OUT)/synth.v
+	scripts/xcheck.sh $(OUT)/synth.v build/xcheck/apc
+
+# Shift simulation of every scan chain, on the final netlist unless NETLIST is given
+NETLIST ?= $(OUT)/final.v
+scan-shift:
+	python3 scripts/scan_shift.py --netlist $(NETLIST) --chains $(OUT)/scan_chains.txt --out build/scan_shift
+
+# The project's own checks on the final layout: floorplan and scan targets, four-state start, scan
+# shift, track account and cell mix. Each runs and the target fails if any failed.
+own-checks: $(OUT)/final.odb
+	@failed=""; \
+	$(MAKE) check-floorplan PLACED=$(OUT)/final.odb || failed="$$failed check-floorplan"; \
+	$(MAKE) xcheck || failed="$$failed xcheck"; \
+	$(MAKE) scan-shift || failed="$$failed scan-shift"; \
+	$(MAKE) track-account || failed="$$failed track-account"; \
+	$(MAKE) cell-mix || failed="$$failed cell-mix"; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
+
+# Sign-off from an empty build folder on a clean checkout: the flow to GDS with the ECO stage, the
+# hand-off views, signoff in both modes at SS and FF with every group, then the own checks
+signoff:
+	@test -z "$$(git status --porcelain --untracked-files=no)" || (echo "signoff: the checkout has changes"; exit 1)
+	rm -rf $(OUT) build/kit
+	$(MAKE) handoff
+	@status=0; \
+	signoff run signoff/apc.toml -j 8 || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
 # Landing checks: sign-off on the sources, then the flow through global placement with its own and early checks
 ci:
-	signoff run signoff/apc.toml --only lock,design,bench,mutants
+	signoff run signoff/apc.toml --only lock,design,bench,coverage,mutants -j 8
 	$(MAKE) global-place
+	$(MAKE) xcheck
 	$(MAKE) check-floorplan PLACED=$(OUT)/global_place.odb
 	signoff run signoff/apc.toml --early $(OUT)/global_place.odb
 

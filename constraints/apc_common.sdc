@@ -1,7 +1,10 @@
 # Port drivers, loads, derates and clock-crossing bounds shared by both modes
 
-# Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Drivers and loads. The timing views are written without drivers, because write_timing_model would
+# count the driver into every arc of the view.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [get_ports {clk rst_n noc_clk noc_rst_n scan_en test_mode scan_in[*] scan_out[*]}]
 set_load 4 [get_ports sched_*]
 set_load 10 [get_ports cmp_*]

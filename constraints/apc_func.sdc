@@ -65,6 +65,8 @@ set_input_delay {*}$noc_clock -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$noc_clock -max 590 [get_ports {scan_out[15]}]
 set_output_delay {*}$noc_clock -min 0 [get_ports {scan_out[15]}]
 
-# Resets, each from its own domain's edge; the bound in the shared part replaces this budget.
-set_input_delay {*}$core_clock 0 [get_ports rst_n]
-set_input_delay {*}$noc_clock 0 [get_ports noc_rst_n]
+# Resets, each from its own domain's source edge; the bound in the shared part replaces this budget.
+# They count from the clock port, not from the mean register arrival, because the bound ignores clock
+# latency and would otherwise lose the tree's insertion delay.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock noc_clk 0 [get_ports noc_rst_n]

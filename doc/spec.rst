@@ -472,6 +472,46 @@ which take at most a quarter of the M7 tracks outside the bands. Supplies are
 fed at points on M7 at x = 0, W/4, W/2, 3W/4 and W and every 40 um in y, with
 VDD and VSS 20 um apart in y.
 
+Scan
+----
+
+Every flop is a scan flop. ASAP7's scan flop (``SDFH``) has only an inverted
+output, so every stage of a chain inverts. The flow swaps the flops after
+synthesis and stitches 16 chains by location after the first global placement.
+Chains 0 to 14 hold the core flops, in 15 vertical stripes of equal count (483
+flops, the last 473). Chain 15 holds the 184 NoC flops and shifts on
+``noc_clk``. Each chain climbs the west half of its stripe in rows of 5.4 um
+and comes back down the east half, so both of its ends lie near the south
+edge, where the scan pins are. Once the clock tree is built, each chain is
+reordered leaf by leaf, so that the flops of one clock leaf follow each other
+and most shift paths share their whole clock path. Only the hops between
+leaves see clock skew and may need hold buffers. No chain ends on a
+synchronizer stage. The flow writes the order of every chain to
+``scan_chains.txt`` in its build folder.
+
+In the shift mode ``scan_en`` and ``test_mode`` are 1, every clock gate is
+open through its SE pin and every internal reset follows its reset pin, so
+with ``rst_n`` and ``noc_rst_n`` at 1 nothing is in reset while the chains
+shift. A chain of L flops gives back at ``scan_out`` the bit shifted in L
+cycles earlier, inverted when L is odd.
+
+Clock tree
+----------
+
+Each clock gets a tree of ``BUFx12`` cells from its port, with clusters of at
+most 16 sinks within 20 um and a buffer at least every 40 um. The tree builder
+would give the SRAMs a tree of their own, clocked well apart from the flops
+that talk to them, so their clock pins are taken off the net before the tree
+is built. Afterwards each SRAM clock pin gets its own buffer, fed from the net
+two stages above its nearest register leaf, so that the SRAM is clocked one
+stage ahead of the flops. Its read data then starts earlier into the CMP loop,
+and its inputs, which need about 50 ps of hold, gain the same margin.
+
+The builder balances gated against ungated flops, so every clock gate is
+clocked earlier than its flops by the gated subtree, and a clock-gate enable
+path loses that time. Port budgets count from the mean clock arrival at the
+registers, so the constraints are read again once the tree is built.
+
 Timing budget
 -------------
 
@@ -493,7 +533,9 @@ Timing budget
      - about 1,080 ps after 35 ps uncertainty and 5% OCV, so about 800 ps of
        logic after the SRAM
 
-Hold is checked at the fast corner with 8 ps of uncertainty.
+Hold is checked at the fast corner with 8 ps of uncertainty. The block is
+implemented flat as one level, so sign-off times it flat and no timing across
+a hierarchy of partitions arises.
 
 Size
 ----

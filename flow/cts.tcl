@@ -6,38 +6,12 @@ set out_dir build/apc
 set reports $out_dir/reports
 file mkdir $reports
 
-# Setup is judged at SS and hold at FF. The SRAMs have one view, read into both corners.
-define_corners ss ff
-read_db $out_dir/place.odb
-foreach lib [concat [corner_libs SS L] [corner_libs SS SL] $macro_libs] {
-  read_liberty -corner ss $lib
-}
-foreach lib [concat [corner_libs FF L] [corner_libs FF SL] $macro_libs] {
-  read_liberty -corner ff $lib
-}
+source flow/stage.tcl
+read_stage $out_dir/place.odb
 set block [ord::get_db_block]
 
-# Constraints, read once with ideal clocks and again on the built tree. Any warning fails, as in placement.
-proc read_constraints {} {
-  set ::sdc_warnings {}
-  rename ::sta::sta_warn ::sta::sta_warn_reported
-  proc ::sta::sta_warn {id message} {
-    lappend ::sdc_warnings "STA-$id $message"
-    ::sta::sta_warn_reported $id $message
-  }
-  read_sdc $::env(SDC)
-  rename ::sta::sta_warn {}
-  rename ::sta::sta_warn_reported ::sta::sta_warn
-  if {[llength $::sdc_warnings]} {
-    utl::error FLW 30 "The constraints warned: [join $::sdc_warnings {; }]"
-  }
-
-  # Scan enable and test mode stay free for repair, as in placement, and scan enable counts from the
-  # register edge rather than from the port budget.
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  set_false_path -from [get_ports test_mode]
-  set_input_delay 0 {*}[at_mean_arrival clk] [get_ports scan_en]
-}
+# Constraints, read once with ideal clocks and again on the built tree
+source flow/constraints.tcl
 read_constraints
 
 source $kit_dir/setRC_m7.tcl
@@ -68,12 +42,25 @@ foreach inst [$block getInsts] {
 }
 
 # Trees
+# With the stock settings, leaves served a few sinks up to 69 um apart and long trunk wires went
+# unbuffered, so leaf buffers took up to 84 ps. Clusters of at most 16 sinks within 20 um and a buffer
+# every 40 um cut the mean insertion at SS from 380 to 354 ps.
 clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable \
+  -sink_clustering_size 16 -sink_clustering_max_diameter 20 -distance_between_buffers 40 \
   -dont_use_dummy_load
 
 # SRAM clock pins back on the register tree
 # A leaf is a net below the root reached through tree buffers alone, never through a clock gate,
 # that clocks at least one flop.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  utl::error FLW 33 "[$net getName] has no driver"
+}
+set sram_pins 0
 foreach {iterm root} $sram_clocks {
   set leaves {}
   set nets [list $root]
@@ -117,10 +104,30 @@ foreach {iterm root} $sram_clocks {
   if {$best eq ""} {
     utl::error FLW 31 "No register leaf for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
-  $iterm connect $best
-  puts [format "cts: %s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double([$block getDefUnits])}]]
+
+  # Each SRAM clock pin gets its own buffer, fed from the net two stages above the leaf and placed at
+  # the stage between, so the SRAM is clocked one stage ahead of the flops. Its read data so starts
+  # earlier into the compare and victim loop, and its inputs, which need about 50 ps of hold, gain the
+  # same margin. The buffer keeps the SRAM's pin and wire off the trunk net.
+  set leaf_buffer [driver_of $best]
+  set stage_buffer [driver_of [[$leaf_buffer findITerm A] getNet]]
+  set source [[$stage_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] sram_clock_buffer_$sram_pins]
+  set clock_net [odb::dbNet_create $block sram_clock_$sram_pins]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $clock_net
+  $iterm connect $clock_net
+  $buffer setLocation {*}[$stage_buffer getLocation]
+  $buffer setPlacementStatus PLACED
+  incr sram_pins
+  puts [format "cts: %s/%s from %s through %s, leaf %s %.1f um away" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$source getName] [$buffer getName] [$best getName] \
+    [expr {$best_distance / double([$block getDefUnits])}]]
 }
+
+# Scan chains leaf by leaf, before hold repair sees the shift paths
+source flow/scan_reorder.tcl
 
 # Port budgets move to the mean register arrival once clocks are propagated
 set ::clock_tree_built 1
@@ -130,11 +137,6 @@ estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
 
-proc slack_figures {} {
-  return [list \
-    [sta::worst_slack -corner ss -max] [sta::total_negative_slack -corner ss -max] \
-    [sta::worst_slack -corner ff -min] [sta::total_negative_slack -corner ff -min]]
-}
 set tree_figures [slack_figures]
 puts [format "cts: on the tree, setup %.1f ps (total %.1f) at SS, hold %.1f ps (total %.1f) at FF" {*}$tree_figures]
 report_clock_skew -corner ss > $reports/cts_clock_before_repair.txt
@@ -170,21 +172,11 @@ puts $slack [format "setup at SS, after repair %.1f ps, total %.1f ps" {*}[lrang
 puts $slack [format "hold at FF, after repair %.1f ps, total %.1f ps" {*}[lrange $final_figures 2 3]]
 close $slack
 
-set cells 0
-set slvt 0
-set area 0
+lassign [cell_counts $block] cells slvt area
 set clock_buffers 0
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {$area + [$master getWidth] * [$master getHeight]}]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
-    continue
-  }
-  incr cells
-  if {[string match *_ASAP7_75t_SL [$master getName]]} {
-    incr slvt
-  }
-  if {[string match clkbuf* [$inst getName]] || [string match delaybuf* [$inst getName]]} {
+  if {[string match clkbuf* [$inst getName]] || [string match delaybuf* [$inst getName]] ||
+      [string match sram_clock_buffer* [$inst getName]]} {
     incr clock_buffers
   }
 }

@@ -1,10 +1,11 @@
 # Scan chains stitched by location, sourced by the place stage after the first global placement.
 # Chains 0 to 14 hold the core flops, chain 15 the NoC flops. Each chain serves one stripe of the die,
 # climbs its west half and comes back down its east half, so both ends lie near the south edge where
-# the scan pins are. The order is written to scan_chains.txt for the shift simulation.
+# the scan pins are. The order is written to scan_chains_place.txt, which the clock-tree stage reorders.
 
 set core_chains 15
 set dbu [$block getDbUnitsPerMicron]
+source flow/scan_order.tcl
 
 # Scan flops by domain, with their places
 set domain_flops [dict create clk {} noc_clk {}]
@@ -21,30 +22,6 @@ foreach cell [all_registers -cells -edge_triggered] {
   dict lappend domain_flops [get_name [lindex $clocks 0]] [list $inst $x $y]
 }
 
-# Serpentine order within one stripe: up the west half in rows of 5.4 um, down the east half
-proc serpentine_order {flops} {
-  set by_x [lsort -integer -index 1 $flops]
-  set half [expr {[llength $by_x] / 2}]
-  set row [expr {int(5.4 * $::dbu)}]
-  set order {}
-  foreach part [list [lrange $by_x 0 [expr {$half - 1}]] [lrange $by_x $half end]] direction {up down} {
-    set keyed {}
-    foreach flop $part {
-      lassign $flop inst x y
-      set band [expr {$y / $row}]
-      if {$direction eq "down"} {
-        set band [expr {-$band}]
-      }
-      set along [expr {($band % 2) ? -$x : $x}]
-      lappend keyed [list $band $along $inst]
-    }
-    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-      lappend order [lindex $entry 2]
-    }
-  }
-  return $order
-}
-
 set chains {}
 set core_flops [lsort -integer -index 1 [dict get $domain_flops clk]]
 set per_chain [expr {([llength $core_flops] + $core_chains - 1) / $core_chains}]
@@ -53,12 +30,7 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 lappend chains [serpentine_order [dict get $domain_flops noc_clk]]
 
-# A chain never ends on a synchronizer stage, where shift data would arrive with the crossing's timing
-proc is_synchronizer {inst} {
-  return [regexp {(^|\.)(first_stage|stage)(\[\d+\])?(_reg)?(\[\d+\])?$} [$inst getName]]
-}
-
-set chain_file [open $out_dir/scan_chains.txt w]
+set chain_file [open $out_dir/scan_chains_place.txt w]
 puts $chain_file "# chain position instance, written by flow/scan_stitch.tcl"
 set longest 0
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {

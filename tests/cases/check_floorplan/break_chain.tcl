@@ -5,7 +5,7 @@ source flow/platform.tcl
 read_db build/apc/place.odb
 set block [ord::get_db_block]
 
-set chains [open build/apc/scan_chains.txt]
+set chains [open build/apc/scan_chains_place.txt]
 foreach line [split [read $chains] \n] {
   set fields [split $line " "]
   if {[lindex $fields 0] eq "3" && [lindex $fields 1] eq "100"} {

@@ -1,0 +1,63 @@
+# ECO of apc on the routed database: timing repair on extracted parasitics, then only the touched nets
+# routed again. With nothing to repair the database passes through unchanged.
+source flow/platform.tcl
+set_thread_count 8
+
+set out_dir build/apc
+set reports $out_dir/reports
+file mkdir $reports
+
+source flow/stage.tcl
+read_stage $out_dir/route.odb
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+source flow/constraints.tcl
+read_constraints
+source $kit_dir/setRC_m7.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_dont_use $dont_use_cells
+
+# Parasitics of the routed wires, extracted in a session of their own
+read_spef -corner ss $out_dir/eco_before.spef
+read_spef -corner ff $out_dir/eco_before.spef
+
+set before [slack_figures]
+puts [format "eco: routed, setup %.1f ps (total %.1f) at SS, hold %.1f ps (total %.1f) at FF" {*}$before]
+report_checks -path_delay max -corner ss -group_path_count 5 -digits 1 > $reports/eco_setup_before.txt
+report_checks -path_delay min -corner ff -group_path_count 5 -digits 1 > $reports/eco_hold_before.txt
+
+# Nothing to mend: the routed database is the ECO's result
+if {[lindex $before 0] >= 0 && [lindex $before 2] >= 0} {
+  puts "eco: no violation, database unchanged"
+  file copy -force $out_dir/route.odb $out_dir/eco.odb
+  exit
+}
+
+# Repairs with the existing cells held in place, so only new and resized cells move
+set existing {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend existing $inst
+  }
+}
+set cells_before [llength [$block getInsts]]
+global_route -start_incremental
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 5
+foreach inst $existing {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $existing {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental
+puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
+
+detailed_route -droute_end_iter 64 -verbose 1 \
+  -output_drc $reports/eco_drc.rpt
+check_antennas -report_file $reports/eco_antennas.txt
+
+write_db $out_dir/eco.odb

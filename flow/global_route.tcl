@@ -1,0 +1,64 @@
+# Global routing of apc: routing layers, global route without overflow, repair on routed estimates, antennas
+source flow/platform.tcl
+set_thread_count 4
+
+set out_dir build/apc
+set reports $out_dir/reports
+file mkdir $reports
+
+source flow/stage.tcl
+read_stage $out_dir/cts.odb
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+source flow/constraints.tcl
+read_constraints
+
+source $kit_dir/setRC_m7.tcl
+set_dont_use $dont_use_cells
+
+# Signals from M2 and clocks from M4, both up to M7. The M7 bands are routing blockages in the database.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+global_route -guide_file $out_dir/route.guide -congestion_iterations 50 \
+  -congestion_report_file $reports/global_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+set routed_figures [slack_figures]
+puts [format "global_route: routed, setup %.1f ps (total %.1f) at SS, hold %.1f ps (total %.1f) at FF" {*}$routed_figures]
+report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $reports/global_route_setup_before_repair.txt
+
+# Repair on the routed estimates, then the changed nets routed again
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental -guide_file $out_dir/route.guide -congestion_report_file $reports/global_route_congestion_final.rpt
+estimate_parasitics -global_routing
+
+# Antennas on the global routes; diodes go into the rows and their nets are routed again
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
+
+set final_figures [slack_figures]
+report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $reports/global_route_setup_paths.txt
+report_checks -path_delay min -corner ff -group_path_count 5 -digits 1 > $reports/global_route_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/global_route_electrical.txt
+
+lassign [cell_counts $block] cells slvt area
+set summary [open $reports/global_route_summary.txt w]
+foreach {label value} [list \
+  "setup at SS before repair (ps)" [format "%.1f (total %.1f)" {*}[lrange $routed_figures 0 1]] \
+  "hold at FF before repair (ps)" [format "%.1f (total %.1f)" {*}[lrange $routed_figures 2 3]] \
+  "setup at SS after repair (ps)" [format "%.1f (total %.1f)" {*}[lrange $final_figures 0 1]] \
+  "hold at FF after repair (ps)" [format "%.1f (total %.1f)" {*}[lrange $final_figures 2 3]] \
+  "standard cells" $cells \
+  "SLVT cells" [format "%d (%.1f%%)" $slvt [expr {100.0 * $slvt / $cells}]]] {
+  puts [format "global_route: %-34s %s" $label $value]
+  puts $summary [format "%-34s %s" $label $value]
+}
+close $summary
+
+write_db $out_dir/global_route.odb
