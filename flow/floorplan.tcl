@@ -24,7 +24,9 @@ proc dbu {value} {
   return [expr {round($value * $::dbu)}]
 }
 
-# Outline: 1.5 wide to 1 high, half of the core filled by the synthesized cells and the macros
+# Outline: 1.5 wide to 1 high, half of the core filled by the synthesized cells and the macros. It was
+# fixed at RTL freeze at 436 rows (117.720 um) by 3,270 sites (176.580 um); the 50% figure is still
+# computed and reported for comparison.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -44,8 +46,10 @@ set margin 1.08
 set core_target [expr {($cell_area + $macro_area) / 0.5}]
 set core_height [expr {sqrt($core_target / 1.5)}]
 set rows [expr {int(ceil(($core_height + 2 * $margin) / $row_height))}]
-set die_height [expr {$rows * $row_height}]
-set die_width [expr {round(1.5 * $die_height / $site_width) * $site_width}]
+puts [format "floorplan: 50%% utilization asks for %d rows, %.3f by %.3f um" $rows \
+  [expr {round(1.5 * $rows * $row_height / $site_width) * $site_width}] [expr {$rows * $row_height}]]
+set die_height [expr {436 * $row_height}]
+set die_width [expr {3270 * $site_width}]
 set core [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core -site asap7sc7p5t
 set core_box [$block getCoreArea]

@@ -64,21 +64,31 @@ foreach chain [lsort -integer [dict keys $chains]] {
   }
   set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
-  # Scan output moves from the old last flop to the new one
+  # Scan output from the new last flop, through a buffer that drives the port alone. After placement
+  # the port may sit on a functional net, or on a buffer that repair shares with functional loads, and
+  # neither may follow the chain end.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set new_end [[[lindex $order end] findITerm QN] getNet]
+  set out_net [$scan_out getNet]
   set port_driver ""
-  foreach iterm [[$scan_out getNet] getITerms] {
+  foreach iterm [$out_net getITerms] {
     if {[$iterm isOutputSignal]} {
       set port_driver [$iterm getInst]
     }
   }
-  if {$port_driver ne "" && [string match BUF* [[$port_driver getMaster] getName]]} {
+  if {$port_driver ne "" && [string match BUF* [[$port_driver getMaster] getName]] &&
+      [llength [$out_net getITerms]] == 1} {
     [$port_driver findITerm A] disconnect
     [$port_driver findITerm A] connect $new_end
   } else {
     $scan_out disconnect
-    $scan_out connect $new_end
+    set port_net [odb::dbNet_create $block scan_out_$chain]
+    $scan_out connect $port_net
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_out_buffer_$chain]
+    [$buffer findITerm A] connect $new_end
+    [$buffer findITerm Y] connect $port_net
+    $buffer setLocation {*}[[lindex $order end] getLocation]
+    $buffer setPlacementStatus PLACED
   }
 
   # Shift path through the new order, from the net that fed the old first flop

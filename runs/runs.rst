@@ -1,10 +1,12 @@
 Runs
 ====
 
-Every run that decided something, newest last. Timing is at the slow corner
-(SS, 0.63 V, 100 C) with ideal clocks, 35 ps setup uncertainty and 5% OCV
-derates; SRAM figures rest on typical-only Liberty and are estimates.
-Overflow and DRC are not measured before routing.
+Every run that decided something, newest last. Setup is at the slow corner
+(SS, 0.63 V, 100 C) with 35 ps setup uncertainty and 5% OCV derates, with
+ideal clocks up to placement and the built tree from then on. Hold is at SS
+up to placement and at the fast corner (FF) from the tree on. SRAM figures
+rest on typical-only Liberty and are estimates. Overflow is measured from
+global routing and DRC from detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -62,5 +64,36 @@ Overflow and DRC are not measured before routing.
      - 53,387
      - 55.3%
 
+   * - c2
+     - 72f8bf1 with the tree of 3d25058, chains in place order
+     - clock tree, repaired
+     - +3.1
+     - 0.0
+     - +16.1 (FF)
+     - not run
+     - not run
+     - 58,332
+     - 57.1%
+   * - c3
+     - 3d25058
+     - clock tree, chains by leaf, repaired
+     - +4.9
+     - 0.0
+     - +16.0 (FF)
+     - not run
+     - not run
+     - 53,688
+     - 55.4%
+   * - g3
+     - 3d25058
+     - global route of c3, repaired
+     - -6.7
+     - -0.018
+     - +10.9 (FF)
+     - 0
+     - not run
+     - 53,725
+     - 55.4%
+
 Records: ``p1_p2_prefetch_loop.rst``, ``p3_loops_cut.rst``,
-``c1_first_tree.rst``.
+``c1_first_tree.rst``, ``c2_c3_tree_and_chains.rst``.

@@ -122,3 +122,14 @@ reason = "Gray-coded FIFO pointers (the top bit of a count is its Gray code's) a
 scheme = "qualified"
 from = ["u_dma_bridge.u_desc_fifo.g_entry[*].word[*]_reg", "u_dma_bridge.u_cpl_fifo.g_entry[*].word[*]_reg"]
 reason = "FIFO words are read only after the write pointer that covers them has passed the synchronizer"
+
+# Outline fixed at RTL freeze (specification, section Floorplan)
+[[goal]]
+figure = "die_width_um"
+min = 176.579
+max = 176.581
+
+[[goal]]
+figure = "die_height_um"
+min = 117.719
+max = 117.721
