@@ -17,7 +17,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 .DEFAULT_GOAL := place
 
 .PHONY: kit synth floorplan place cts global-place global-route route eco finish gds views handoff signoff \
-  check-floorplan xcheck scan-shift track-account cell-mix own-checks ci model sim clean sources picture
+  check-floorplan xcheck scan-shift track-account cell-mix physical-cases own-checks ci model sim clean sources picture
 
 kit: $(KIT)
 
@@ -118,6 +118,30 @@ xcheck: $(OUT)/synth.v
 NETLIST ?= $(OUT)/final.v
 scan-shift:
 	python3 scripts/scan_shift.py --netlist $(NETLIST) --chains $(OUT)/scan_chains.txt --out build/scan_shift
+
+# Track account of M1 to M7 and the cell mix (SLVT share, utilization) of a routed database
+ROUTED ?= $(OUT)/final.odb
+track-account:
+	ODB=$(ROUTED) $(OPENROAD) scripts/track_account.tcl
+
+cell-mix:
+	ODB=$(ROUTED) $(OPENROAD) scripts/cell_mix.tcl
+
+# The bad inputs of the track account and cell mix, each of which must fail its check
+CASES := build/cases
+expect_failure = if $(1) > $(2).log 2>&1; then echo "$(2): a bad input passed"; exit 1; fi; grep -H '$(3)' $(2).log
+physical-cases:
+	@mkdir -p $(CASES)/track_account $(CASES)/cell_mix
+	for case in band_strap band_signal_wire grid_share unrouted_net; do \
+	  ODB=$(ROUTED) OUT=$(CASES)/track_account/$$case.odb $(OPENROAD) tests/cases/track_account/$$case.tcl; \
+	done
+	$(call expect_failure,ODB=$(CASES)/track_account/band_strap.odb REPORT=$(CASES)/track_account/band_strap.txt $(OPENROAD) scripts/track_account.tcl,$(CASES)/track_account/band_strap,inside the M7 bands)
+	$(call expect_failure,ODB=$(CASES)/track_account/band_signal_wire.odb REPORT=$(CASES)/track_account/band_signal_wire.txt $(OPENROAD) scripts/track_account.tcl,$(CASES)/track_account/band_signal_wire,inside the M7 bands)
+	$(call expect_failure,ODB=$(CASES)/track_account/grid_share.odb REPORT=$(CASES)/track_account/grid_share.txt $(OPENROAD) scripts/track_account.tcl,$(CASES)/track_account/grid_share,more than a quarter)
+	$(call expect_failure,ODB=$(CASES)/track_account/unrouted_net.odb REPORT=$(CASES)/track_account/unrouted_net.txt $(OPENROAD) scripts/track_account.tcl,$(CASES)/track_account/unrouted_net,without routing)
+	$(call expect_failure,ODB=$(PLACED) REPORT=$(CASES)/track_account/placed.txt $(OPENROAD) scripts/track_account.tcl,$(CASES)/track_account/placed,no routed signal net)
+	ODB=$(PLACED) OUT=$(CASES)/cell_mix/slvt_swap.odb $(OPENROAD) tests/cases/cell_mix/slvt_swap.tcl
+	$(call expect_failure,ODB=$(CASES)/cell_mix/slvt_swap.odb REPORT=$(CASES)/cell_mix/slvt_swap.txt $(OPENROAD) scripts/cell_mix.tcl,$(CASES)/cell_mix/slvt_swap,more than 28%)
 
 # The project's own checks on the final layout: floorplan and scan targets, four-state start, scan
 # shift, track account and cell mix. Each runs and the target fails if any failed.
