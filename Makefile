@@ -189,8 +189,6 @@ FORCE:
 sources: $(OUT)/floorplan.odb
 	cp $(OUT)/power_sources.toml signoff/apc.sources.toml
 
-# Layout picture of the placed database for the README
-picture: $(OUT)/place.odb
-	echo "read_db $(OUT)/place.odb; write_def $(OUT)/place.def" > $(OUT)/write_def.tcl
-	$(OPENROAD) $(OUT)/write_def.tcl > $(LOGS)/picture.log
-	klayout -zz -r scripts/layout_picture.py -rd layout=$(OUT)/place.def -rd out=doc/img/apc_place.png
+# Layout picture of the final database for the README
+picture: $(OUT)/final.odb
+	klayout -zz -r scripts/layout_picture.py -rd layout=$(OUT)/final.def -rd out=doc/img/apc_final.png

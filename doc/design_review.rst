@@ -4,7 +4,8 @@ Muggyra-APC design review
 The plan was reviewed with only the requirements at hand, by working concrete
 cases through it and keeping only faults that could be shown with a failing
 case (DR-1 to DR-11). A second round covered later changes to the
-architecture (R2-1 to R2-6), and the Murphi models added M-1 to M-4. Every
+architecture (R2-1 to R2-6), the Murphi models added M-1 to M-4 and the
+four-state check X-1. Every
 fix below is the one that the specification now states. The last column names
 the testbench run, CI check or model run that covers the case.
 
@@ -197,6 +198,15 @@ the testbench run, CI check or model run that covers the case.
      - CMP forwards only the bits that WB and WB2 clear and takes every other
        bit from the row read at the end of IS.
      - hazards, model apc_pipeline
+   * - X-1
+     - The four-state check found ``cmp_qN_ans_filled`` and
+       ``cmp_qN_ans_failed`` unknown after reset. The answer read the
+       scoreboard at the registered frame whether or not the query was valid,
+       so an unknown frame input reached the outputs.
+     - low
+     - Both answer bits are ANDed with the query's valid, and the interface
+       says that they are 0 in a cycle without an answer.
+     - four-state check (``make xcheck``)
 
 Known weaknesses
 ----------------
@@ -213,5 +223,7 @@ These were found by reasoning or by the models and are not fixed.
   unflushed. The minimum pulse rule excludes it.
 - A steady stream of one hint every cycle holds prefetch issue back until it
   pauses, because every insert withholds the registered offer for a cycle.
-- On the first clock tree (run c1) the gated and ungated leaves of ``clk``
-  are about 55 ps apart at FF, which costs 5,358 hold buffers.
+- The tree builder clocks every clock gate earlier than its flops by the
+  gated subtree, so gate-enable paths lose that time, and gated and ungated
+  leaves without a common path get no pessimism removal. Run c3 needs 5,657
+  hold buffers, most of them on functional paths and SRAM inputs.

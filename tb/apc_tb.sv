@@ -254,7 +254,9 @@ module apc_tb;
       if (int'(cycle - 1 - latency_start) > latency_worst) latency_worst = int'(cycle - 1 - latency_start);
     end
     check_response_hold();
-    if (cmp_resp_valid && cmp_resp_ready) begin
+    // Before rst_n has first risen the port shows the power-up state, which the interface leaves
+    // free for the first edges of the reset, and no request can be outstanding.
+    if (cmp_resp_valid && cmp_resp_ready && core_rise >= 0) begin
       model.on_response(cmp_resp_data, cycle);
       resp_count++;
       if (model.last_op == OP_LOOKUP && model.last_status <= MISS_FILLING) begin
