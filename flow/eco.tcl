@@ -32,6 +32,7 @@ report_checks -path_delay min -corner ff -group_path_count 5 -digits 1 > $report
 if {[lindex $before 0] >= 0 && [lindex $before 2] >= 0} {
   puts "eco: no violation, database unchanged"
   file copy -force $out_dir/route.odb $out_dir/eco.odb
+  file mtime $out_dir/eco.odb [clock seconds]
   exit
 }
 

@@ -14,7 +14,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
 # Fillers in every free site; they carry only the rails, so the routing stands
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 

@@ -1,6 +1,6 @@
 # Detailed routing of apc on the global routes, M2 to M7, with antenna repair afterwards
 source flow/platform.tcl
-set_thread_count 8
+set_thread_count 12
 
 set out_dir build/apc
 set reports $out_dir/reports

@@ -46,9 +46,13 @@ set start_utilization [expr {100 * $synthesized_area / $core_area}]
 if {abs($start_utilization - 50) > 1} {
   fail [format "starting utilization is %.1f%%, not 50%%" $start_utilization]
 }
+# Placed utilization leaves out the fillers of a finished database
 set placed_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match FILLER* [$master getName]]} {
+    continue
+  }
   set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 puts [format "check_floorplan: W %.3f um, H %.3f um, utilization %.1f%% at synthesis, %.1f%% placed" \
