@@ -1,7 +1,7 @@
 # ECO of apc on the routed database: timing repair on extracted parasitics, then only the touched nets
 # routed again. With nothing to repair the database passes through unchanged.
 source flow/platform.tcl
-set_thread_count 8
+set_thread_count 12
 
 set out_dir build/apc
 set reports $out_dir/reports
@@ -28,8 +28,15 @@ puts [format "eco: routed, setup %.1f ps (total %.1f) at SS, hold %.1f ps (total
 report_checks -path_delay max -corner ss -group_path_count 5 -digits 1 > $reports/eco_setup_before.txt
 report_checks -path_delay min -corner ff -group_path_count 5 -digits 1 > $reports/eco_hold_before.txt
 
+# Slew and capacitance at both corners. Placement repaired them at SS only, and FF's Liberty allows
+# less slew (320 ps), so a long net with many loads can pass at SS and fail at FF. The SDC sets no
+# fanout limit, and the fanout count crashes without one.
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: $electrical slew and capacitance violations"
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_before.txt
+
 # Nothing to mend: the routed database is the ECO's result
-if {[lindex $before 0] >= 0 && [lindex $before 2] >= 0} {
+if {[lindex $before 0] >= 0 && [lindex $before 2] >= 0 && $electrical == 0} {
   puts "eco: no violation, database unchanged"
   file copy -force $out_dir/route.odb $out_dir/eco.odb
   file mtime $out_dir/eco.odb [clock seconds]
@@ -45,6 +52,7 @@ foreach inst [$block getInsts] {
 }
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
+repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 5
 foreach inst $existing {
@@ -60,5 +68,7 @@ puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
 detailed_route -droute_end_iter 64 -verbose 1 \
   -output_drc $reports/eco_drc.rpt
 check_antennas -report_file $reports/eco_antennas.txt
+puts [format "eco: repaired on the earlier parasitics, setup %.1f ps (total %.1f) at SS, hold %.1f ps (total %.1f) at FF" \
+  {*}[slack_figures]]
 
 write_db $out_dir/eco.odb
