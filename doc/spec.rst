@@ -447,7 +447,8 @@ Floorplan
 The outline is a rectangle 1.5 wide to 1 high. Its core area is twice the
 synthesized cell area plus the macro area (50% starting utilization). It was
 computed from the synthesized netlist at RTL freeze and is fixed at
-176.580 x 117.720 um, a die area of 20,787 um2. Later RTL changes keep it.
+176.580 x 117.720 um, a die area of 20,787 um2. The RTL was frozen with run
+r4, and later RTL changes keep the outline.
 
 Data flows from west to east through the middle. The tag SRAMs of ways 0 to 3
 and the age file are stacked in a column near 0.30 W, flipped so their pins

@@ -94,6 +94,36 @@ global routing and DRC from detailed routing.
      - not run
      - 53,725
      - 55.4%
+   * - c4
+     - 04d680b
+     - clock tree, chains by leaf without moving functional nets
+     - +4.9
+     - 0.0
+     - +16.0 (FF)
+     - not run
+     - not run
+     - 53,696
+     - 55.4%
+   * - g4
+     - 04d680b
+     - global route of c4, repaired
+     - -6.9
+     - -0.019
+     - +10.9 (FF)
+     - 0
+     - not run
+     - 53,732
+     - 55.4%
+   * - r4
+     - 04d680b with the route, ECO and finish stages of 942953e
+     - detailed route, extracted, finished
+     - +18.7
+     - 0.0
+     - +3.4 (FF)
+     - 0
+     - 6
+     - 53,732
+     - 55.4%
 
 Records: ``p1_p2_prefetch_loop.rst``, ``p3_loops_cut.rst``,
-``c1_first_tree.rst``, ``c2_c3_tree_and_chains.rst``.
+``c1_first_tree.rst``, ``c2_c3_tree_and_chains.rst``, ``r4_first_route.rst``.

@@ -1,0 +1,122 @@
+r4: first full pass to GDS
+==========================
+
+r4 takes the clock tree c4 (commit 04d680b, c3 with the chain reorder that
+keeps functional nets) through global routing, detailed routing, the ECO
+stage and finishing. It is the first routed database of ``apc``.
+
+Equivalence before routing
+--------------------------
+
+``signoff run --only equiv`` on c3 found 92 registers whose next state
+differed from the synthesized netlist (``fill_wr_frame[0]_reg``,
+``pf_adapter[6]_reg`` and 90 more). The placed database passed, and a tree
+built alone passed, so the fault lay in the clock-tree stage's own edits.
+The chain reorder had moved the input of the buffer that drove each scan
+output to the new chain end. Where placement repair had made that buffer
+shared with functional loads, the functional logic moved with it. The reorder
+now gives the port a buffer of its own in that case, and c4 passes ``equiv``
+(6 of 6 items) and ``gatesim`` (24 of 24 runs on the synthesized and the c4
+netlist). The routing of c3 was stopped.
+
+Routing
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at SS (ps)
+     - Setup TNS (ps)
+     - Hold WNS at FF (ps)
+     - Note
+   * - c4, after repair
+     - +4.9
+     - 0.0
+     - +16.0
+     - 5,659 hold buffers, 53,696 cells
+   * - g4, global route, before repair
+     - -34.7
+     - -2,159.5
+     - -2.9
+     - no overflow, 24.2% of the resources
+   * - g4, after repair
+     - -6.9
+     - -19.4
+     - +10.9
+     - 53,732 cells, 55 SLVT
+   * - r4, detailed route, extracted
+     - +18.7
+     - 0.0
+     - +3.4
+     - 6 routing violations
+
+The flow's extracted figures come from one OpenROAD session with both corners
+loaded and the kit's extraction rules. Global routing overestimated the
+setup loss. The ECO stage found no violation on the extracted parasitics and
+passed the routed database through.
+
+Detailed routing took 51 minutes on 12 threads with a peak of 9.9 GB. The
+violations fell from 21,051 after the first pass to 4,929, 3,948 and then to
+6, which stayed through the remaining passes up to the 64th. The routed
+signal wire is 357,310 um with 650,315 vias: M2 84,719 um, M3 138,860, M4
+87,394, M5 19,838, M6 26,132 and M7 367 um.
+
+The six violations are M4 spacing at the joints of the stacked macro
+columns. Each upper macro's lowest read-data pin (``rdata[0]``) lies within
+M4 spacing of the obstruction of the macro below it, because the columns are
+stacked with no gap, and one of them also touches a VSS strap. The router
+cannot reach those pins cleanly. The fix is a gap of a few tenths of a micron
+between stacked macros in the floorplan, which needs a new floorplan and a
+new run.
+
+Sign-off
+--------
+
+``signoff run signoff/apc.toml`` ran on r4 in both modes at SS, TT and FF
+with every group (``-j 10``, about 34 minutes). Its verdict is SIGNOFF FAIL: 24
+checks passed, six failed, and frozen, antenna (the kit has none), levels and
+faults had nothing to judge. Setup slack is +18.7 ps and hold slack +3.6 ps
+over both modes and all corners, and the workload draws 52.9 mW. Every miss
+stands in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause
+   * - ir
+     - 4.41% on VDD, 4.93% on VSS (limit 3%)
+     - the east macro column, at 2 mW a macro, lies between feed columns and
+       reaches them over its M5 straps alone
+   * - routing
+     - 6 M4 spacing markers
+     - stacked macros abut, as above
+   * - clocks
+     - 69.5 ps of clock slew at TT on 12 of 7,419 register pins (limit 60)
+     - a few leaves in the directory channel (``is_op``, ``is_releases``,
+       ``u_directory.pin_wmask``)
+   * - electrical
+     - 20 pins at 0.332 ns at FF (limit 0.320)
+     - one BUFx10 net with 84 loads, repaired at SS only
+   * - rtl
+     - 876 of 8,004 registers not proved
+     - registers named after a submodule port or merged by synthesis have no
+       partner; ``equiv`` and ``gatesim`` pass
+   * - record
+     - no row in ``runs/signoff.csv``
+     - the first run; recorded afterwards
+
+The ECO stage of r4 passed the database through because slack was met. It
+now also checks slew and capacitance at both corners and repairs them. Its
+first try on r4 added 5 cells, but the detailed route that followed rerouted
+the whole block (1,524 violations after the first pass), and it was stopped.
+
+The own checks ran on the final database: floorplan and scan (16 chains
+traced, 7,419 flops), track account (no shape in the M7 bands, M7 grid 361 of
+1,839 free tracks, 19.6%), cell mix (55 SLVT cells, 0.10%) and the scan shift
+simulation (every chain) passed.
+
+Not run here: a second route with a gap between stacked macros, a stronger
+grid over the macro columns, and the ECO's electrical repair to the end.
