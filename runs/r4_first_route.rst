@@ -108,6 +108,44 @@ stands in ``signoff/pending``.
      - no row in ``runs/signoff.csv``
      - the first run; recorded afterwards
 
+The run's summary lines::
+
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  rebuilt      1 of 1 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  size         2 of 2 items passed, 59 s
+  PASS  placement    4 of 4 items passed, 81 s
+  PASS  structure    7 of 7 items passed, 82 s
+  PASS  design       14 of 14 items passed, 110 s
+  PASS  grid         7 of 7 items passed, 128 s
+  PASS  crossings    7 of 7 items passed, 150 s
+  PASS  equiv        6 of 6 items passed, 175 s
+  PASS  bench        16 of 16 items passed, 352 s
+  PASS  lvs          7 of 7 items passed, 428 s
+  PASS  parasitics   3 of 3 items passed, 473 s
+  FAIL  electrical   11 of 13 items passed, 473 s
+  PASS  slack        36 of 36 items passed, 476 s
+  PASS  corners      11 of 11 items passed, 476 s
+  PASS  coverage     3 of 3 items passed, 698 s
+  PASS  power        4 of 4 items passed, 867 s
+  PASS  exceptions   3 of 3 items passed, 1040 s
+  PASS  constrained  19 of 19 items passed, 1041 s
+  FAIL  clocks       14 of 16 items passed, 1041 s
+  PASS  sdc          23 of 23 items passed, 1043 s
+  PASS  macros       19 of 19 items passed, 1151 s
+  PASS  gatesim      24 of 24 items passed, 1174 s
+  PASS  drc          3 of 3 items passed, 1226 s
+  FAIL  ir           0 of 2 items passed, 1237 s
+  FAIL  routing      5 of 7 items passed, 1358 s
+  PASS  mutants      2 of 2 items passed, 1441 s
+  FAIL  rtl          4 of 6 items passed, 1947 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        8 of 8 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  ERROR record       0 of 1 items passed, 0 s
+  SIGNOFF FAIL apc (not signed off): 24 passed; failed: rtl, routing, ir, clocks, electrical, record; not applicable: frozen, antenna, levels, faults
+
 The ECO stage of r4 passed the database through because slack was met. It
 now also checks slew and capacitance at both corners and repairs them. Its
 first try on r4 added 5 cells, but the detailed route that followed rerouted
