@@ -82,9 +82,12 @@ $(OUT)/route.odb: $(OUT)/global_route.odb flow/route.tcl $(SDC_FILES)
 $(OUT)/eco_before.spef: $(OUT)/route.odb flow/extract.tcl
 	ODB=$(OUT)/route.odb SPEF=$@ $(OPENROAD) flow/extract.tcl > $(LOGS)/eco_extract.log 2>&1 || (tail -20 $(LOGS)/eco_extract.log; exit 1)
 
-$(OUT)/eco.odb: $(OUT)/route.odb $(OUT)/eco_before.spef flow/eco.tcl $(SDC_FILES)
+# The ECO's repair writes eco_repaired.odb, which eco_route.sh routes, or, with nothing to repair, eco.odb
+$(OUT)/eco.odb: $(OUT)/route.odb $(OUT)/eco_before.spef flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh $(SDC_FILES)
 	@mkdir -p $(LOGS)
 	SDC=$(FLOW_SDC) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log | grep '^eco:\|ERROR'
+	if [ -f $(OUT)/eco_repaired.odb ]; then SDC=$(FLOW_SDC) flow/eco_route.sh; fi
+	@test -f $@
 
 $(OUT)/final.odb: $(OUT)/eco.odb flow/finish.tcl $(SDC_FILES)
 	@mkdir -p $(LOGS)

@@ -1,5 +1,6 @@
-# ECO of apc on the routed database: repair on extracted parasitics, then only the changed nets routed again.
-# With nothing to repair the database passes through unchanged.
+# ECO of apc on the routed database: repair on extracted parasitics, then the changed nets lose their wires
+# and eco_repaired.odb is written for flow/eco_route.tcl. With nothing to repair the database passes
+# through unchanged as eco.odb.
 source flow/platform.tcl
 set_thread_count 8
 
@@ -38,6 +39,7 @@ report_check_types -max_slew -max_capacitance -violators > $reports/eco_electric
 # Nothing to mend: the routed database is the ECO's result
 if {[lindex $before 0] >= 0 && [lindex $before 2] >= 0 && $electrical == 0} {
   puts "eco: no violation, database unchanged"
+  file delete -force $out_dir/eco_repaired.odb
   file copy -force $out_dir/route.odb $out_dir/eco.odb
   file mtime $out_dir/eco.odb [clock seconds]
   exit
@@ -103,36 +105,10 @@ dict for {name terms} [net_pins $block] {
 }
 global_route -end_incremental
 puts "eco: [expr {$changed + $added}] nets rerouted ($changed changed, $added new)"
-
-# Clock nets that keep their wires lose their non-default rule while the router runs, and get it back
-# before the database is written. The router tapers such a net to the default rule at its pins, but
-# reads the taper back as the full rule, so every kept clock pin would count as a spacing violation
-# and the clock nets around it would be routed again.
-set ndr_nets {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
-    lappend ndr_nets $net $rule
-    $net setNonDefaultRule NULL
-  }
-}
-puts "eco: [expr {[llength $ndr_nets] / 2}] kept clock nets checked at the default rule"
-
-detailed_route -droute_end_iter 64 -verbose 1 \
-  -output_drc $reports/eco_drc.rpt
-foreach {net rule} $ndr_nets {
-  $net setNonDefaultRule $rule
-}
-check_antennas -report_file $reports/eco_antennas.txt
-
-set drc_count 0
-if {[file exists $reports/eco_drc.rpt]} {
-  set drc_file [open $reports/eco_drc.rpt]
-  set drc_count [regexp -all -line {^violation type:} [read $drc_file]]
-  close $drc_file
-}
-puts "eco: $drc_count routing violations"
 puts [format "eco: repaired on the earlier parasitics, setup %.1f ps (total %.1f) at SS, hold %.1f ps (total %.1f) at FF" \
   {*}[slack_figures]]
 
-write_db $out_dir/eco.odb
+# Detailed routing follows in flow/eco_route.tcl, in sessions of its own, so that a router stop on a
+# pin without an access point (DRT-1231) can be retried from this database.
+file delete -force $out_dir/eco.odb
+write_db $out_dir/eco_repaired.odb
