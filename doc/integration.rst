@@ -195,13 +195,13 @@ of sign-off feeds with an ideal supply.
 The lattice is not symmetric about the block's centre lines. In a copy in MY
 a point moves to W - x, and in a copy in MX to H - y, with H = 117.720 um.
 
-Run r4 draws 52.9 mW on the workload at the typical corner (0.7 V), so each
+Run r7 draws 53.3 mW on the workload at the typical corner (0.7 V), so each
 copy takes about 76 mA from ``VDD``. This is an estimate, because the SRAM
 power comes from the kit's typical-only macro views. The specification allows
-a static IR drop of 3% on each rail, with each SRAM at 2 mW. The current drop
-is given in the targets table of the README (section Targets and results).
-Run r4 does not meet the limit on either rail, which is an open item of
-sign-off.
+a static IR drop of 3% on each rail, with each SRAM at 2 mW. Run r7 drops
+2.04% on ``VDD`` and 2.17% on ``VSS``, both worst at the tag SRAM
+``u_directory.g_tag[3]``, with ideal supplies at the 30 feed points of each
+rail; the top level's own drop to the feed points comes on top.
 
 Clocks and resets
 -----------------

@@ -629,6 +629,17 @@ higher than extraction (a leaf along the directory channel estimated at
 leaves room at TT. Nets above the leaves are left as built, because splitting
 them moves the clock gates away from the arrival that the builder balanced.
 
+As built in run r7, the ``clk`` tree has 1,148 clock buffers with a mean
+insertion of 376.6 ps at SS and 235.2 ps at FF (tree stage), and 20 leaves
+were split. Two of sign-off's clock limits are not met there, and both are
+open items: 38 clock pins in the leaves of prefetch slots 33, 34 and 37 to 40
+reach 79.5 ps at TT, because the rule above misjudges leaves whose sinks
+spread over 35 um (their slew is wire and reads 82.8 ps at SS on extracted
+wires, but lower on placement estimates); and four clock-gated ingress entry
+registers on which scan chains end, and which therefore count as port
+registers, are clocked 72.5 ps before the mean at SS against 5% of the
+period (58.8 ps).
+
 Once the tree is built, the core chains are dealt whole clock leaves from
 west to east (the chain lengths then differ by up to one leaf), and within a
 chain every run of four neighbouring leaves is shifted from the latest clock
@@ -689,7 +700,11 @@ any effect on throughput. The plan was 40 entries and about 48,000 placed
 cells. The first placement (run p1) counted 44,663 cells at 40 entries, and
 every entry costs about 300 cells, so ``PREFETCH_DEPTH`` is 48, which placed
 at 46,953 cells (run p2) and at 46,852 after the timing changes (run p3). The units came out in a different balance from the
-plan's estimates.
+plan's estimates. As built in run r7, synthesis gives 49,558 cells (7,662
+flops, 220 clock gates), placement 47,641, and the routed block 52,114
+standard cells (1,148 clock buffers; 1,822 hold buffers: 1,736 at the
+tree, 1 at global routing and 85 in the ECO), 55.3% of the core
+with the macros.
 
 .. list-table::
    :header-rows: 1

@@ -177,8 +177,19 @@ global routing and DRC from detailed routing.
      - 52,027
      - not recorded
 
+   * - r7
+     - 4dbfca6, ``make signoff RECORD=1``, run of record
+     - ECO round, extracted, and ``signoff``
+     - +0.1
+     - 0.0
+     - +2.7 (FF, signoff)
+     - 0
+     - 0
+     - 52,114
+     - 55.3%
+
 Records: ``p1_p2_prefetch_loop.rst``, ``p3_loops_cut.rst``,
 ``c1_first_tree.rst``, ``c2_c3_tree_and_chains.rst``, ``r4_first_route.rst``,
 ``b5_version_wrap_and_hint_stream.rst``, ``s5_register_names.rst``,
 ``fp5_ir_and_macro_gap.rst``, ``c5_tree_slew_hold.rst``, ``e5_incremental_eco.rst``,
-``h1_views.rst``, ``r6_run_of_record.rst``.
+``h1_views.rst``, ``r6_run_of_record.rst``, ``r7_run_of_record.rst``.
