@@ -17,7 +17,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 .DEFAULT_GOAL := place
 
 .PHONY: kit synth floorplan place cts global-place global-route route eco finish gds views handoff signoff \
-  check-floorplan xcheck scan-shift track-account cell-mix physical-cases own-checks ci model sim clean sources picture worst-paths
+  check-floorplan xcheck scan-shift track-account cell-mix physical-cases own-checks ci ci-sources ci-place model sim clean sources picture worst-paths
 
 kit: $(KIT)
 
@@ -201,13 +201,19 @@ signoff:
 	$(MAKE) worst-paths || status=1; \
 	exit $$status
 
-# Landing checks: sign-off on the sources, then the flow through global placement with its own and early checks
+# Landing checks: sign-off on the sources (8 jobs) side by side with the flow through global placement and
+# its own checks (4 threads), then signoff's early checks on the placed database
 ci:
+	$(MAKE) -j2 --output-sync=target ci-sources ci-place
+	signoff run signoff/apc.toml --early $(OUT)/global_place.odb
+
+ci-sources:
 	signoff run signoff/apc.toml --only lock,design,bench,coverage,mutants -j 8
+
+ci-place:
 	$(MAKE) global-place
 	$(MAKE) xcheck
 	$(MAKE) check-floorplan PLACED=$(OUT)/global_place.odb
-	signoff run signoff/apc.toml --early $(OUT)/global_place.odb
 
 model:
 	$(MAKE) -C model
