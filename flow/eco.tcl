@@ -1,6 +1,7 @@
-# ECO of apc on the routed database: repair on extracted parasitics, then the changed nets lose their wires
-# and eco_repaired.odb is written for flow/eco_route.tcl. With nothing to repair the database passes
-# through unchanged as eco.odb.
+# ECO of apc on a routed database: repair on its extracted parasitics, then the changed nets lose their
+# wires and eco_repaired.odb is written for flow/eco_route.sh. With nothing to repair the database passes
+# through unchanged as eco.odb. The first round reads route.odb and eco_before.spef; a later round, run
+# by flow/eco_route.sh, names its database and SPEF in env ECO_IN and ECO_SPEF.
 source flow/platform.tcl
 set_thread_count 8
 
@@ -9,7 +10,18 @@ set reports $out_dir/reports
 file mkdir $reports
 
 source flow/stage.tcl
-read_stage $out_dir/route.odb
+set eco_in $out_dir/route.odb
+set eco_spef $out_dir/eco_before.spef
+if {[info exists ::env(ECO_IN)]} {
+  set eco_in $::env(ECO_IN)
+  set eco_spef $::env(ECO_SPEF)
+}
+# Reports of a later round carry its number
+set tag eco
+if {[info exists ::env(ECO_ROUND)]} {
+  set tag eco_round$::env(ECO_ROUND)
+}
+read_stage $eco_in
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
@@ -21,26 +33,26 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set_dont_use $dont_use_cells
 
 # Parasitics of the routed wires, extracted in a session of their own
-read_spef -corner ss $out_dir/eco_before.spef
-read_spef -corner ff $out_dir/eco_before.spef
+read_spef -corner ss $eco_spef
+read_spef -corner ff $eco_spef
 
 set before [slack_figures]
 puts [format "eco: routed, setup %.1f ps (total %.1f) at SS, hold %.1f ps (total %.1f) at FF" {*}$before]
-report_checks -path_delay max -corner ss -group_path_count 5 -digits 1 > $reports/eco_setup_before.txt
-report_checks -path_delay min -corner ff -group_path_count 5 -digits 1 > $reports/eco_hold_before.txt
+report_checks -path_delay max -corner ss -group_path_count 5 -digits 1 > $reports/${tag}_setup_before.txt
+report_checks -path_delay min -corner ff -group_path_count 5 -digits 1 > $reports/${tag}_hold_before.txt
 
 # Slew and capacitance at both corners on extracted wires. FF's Liberty allows less slew (320 ps), so a
 # long net with many loads can pass at SS and fail at FF. The SDC sets no fanout limit, and the fanout
 # count crashes without one.
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: $electrical slew and capacitance violations"
-report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_before.txt
+report_check_types -max_slew -max_capacitance -violators > $reports/${tag}_electrical_before.txt
 
 # Nothing to mend: the routed database is the ECO's result
 if {[lindex $before 0] >= 0 && [lindex $before 2] >= 0 && $electrical == 0} {
   puts "eco: no violation, database unchanged"
   file delete -force $out_dir/eco_repaired.odb
-  file copy -force $out_dir/route.odb $out_dir/eco.odb
+  file copy -force $eco_in $out_dir/eco.odb
   file mtime $out_dir/eco.odb [clock seconds]
   exit
 }
