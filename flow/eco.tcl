@@ -48,8 +48,16 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 puts "eco: $electrical slew and capacitance violations"
 report_check_types -max_slew -max_capacitance -violators > $reports/${tag}_electrical_before.txt
 
+# Clock leaves over the slew target and port registers too far from their clock's mean arrival
+source flow/eco_clock.tcl
+set slow_leaves [eco_slow_clock_leaves $eco_clock_slew_target]
+set early_registers [eco_early_port_registers $eco_port_skew_target]
+puts "eco: [llength $slow_leaves] clock leaves over $eco_clock_slew_target ps at SS,\
+  [llength $early_registers] port registers over $eco_port_skew_target ps before their mean"
+
 # Nothing to mend: the routed database is the ECO's result
-if {[lindex $before 0] >= 0 && [lindex $before 2] >= 0 && $electrical == 0} {
+if {[lindex $before 0] >= 0 && [lindex $before 2] >= 0 && $electrical == 0 &&
+    ![llength $slow_leaves] && ![llength $early_registers]} {
   puts "eco: no violation, database unchanged"
   file delete -force $out_dir/eco_repaired.odb
   file copy -force $eco_in $out_dir/eco.odb
@@ -85,6 +93,12 @@ foreach inst [$block getInsts] {
 }
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
+set split 0
+foreach net $slow_leaves {
+  incr split [eco_split_leaf $net $split]
+}
+set delays [eco_delay_registers $early_registers]
+puts "eco: $split clock leaves split, $delays clock buffers ahead of port registers"
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 5
