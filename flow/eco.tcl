@@ -48,12 +48,18 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 puts "eco: $electrical slew and capacitance violations"
 report_check_types -max_slew -max_capacitance -violators > $reports/${tag}_electrical_before.txt
 
-# Clock leaves over the slew target and port registers too far from their clock's mean arrival
-source flow/eco_clock.tcl
-set slow_leaves [eco_slow_clock_leaves $eco_clock_slew_target]
-set early_registers [eco_early_port_registers $eco_port_skew_target]
-puts "eco: [llength $slow_leaves] clock leaves over $eco_clock_slew_target ps at SS,\
-  [llength $early_registers] port registers over $eco_port_skew_target ps before their mean"
+# Clock leaves over the slew target and port registers too far from their clock's mean arrival, with
+# env ECO_CLOCK=1 only. The run of record r7 was built without these repairs; they are judged on its
+# routed database in record e8 and are not yet part of a run of record.
+set slow_leaves {}
+set early_registers {}
+if {[info exists ::env(ECO_CLOCK)] && $::env(ECO_CLOCK) == 1} {
+  source flow/eco_clock.tcl
+  set slow_leaves [eco_slow_clock_leaves $eco_clock_slew_target]
+  set early_registers [eco_early_port_registers $eco_port_skew_target]
+  puts "eco: [llength $slow_leaves] clock leaves over $eco_clock_slew_target ps at SS,\
+    [llength $early_registers] port registers over $eco_port_skew_target ps before their mean"
+}
 
 # Nothing to mend: the routed database is the ECO's result
 if {[lindex $before 0] >= 0 && [lindex $before 2] >= 0 && $electrical == 0 &&
@@ -93,12 +99,14 @@ foreach inst [$block getInsts] {
 }
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
-set split 0
-foreach net $slow_leaves {
-  incr split [eco_split_leaf $net $split]
+if {[llength $slow_leaves] || [llength $early_registers]} {
+  set split 0
+  foreach net $slow_leaves {
+    incr split [eco_split_leaf $net $split]
+  }
+  set delays [eco_delay_registers $early_registers]
+  puts "eco: $split clock leaves split, $delays clock buffers ahead of port registers"
 }
-set delays [eco_delay_registers $early_registers]
-puts "eco: $split clock leaves split, $delays clock buffers ahead of port registers"
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 5

@@ -8,7 +8,7 @@
 # along its global route. A stop for any other reason, or a fourth stop, fails the stage.
 #
 # The repair was judged on the parasitics of the wires before it, so each routed result is extracted and
-# judged again by flow/eco.tcl (round 2 and 3). With nothing left to repair it passes through as eco.odb;
+# judged again by flow/eco.tcl (round 2 and 3, with env ECO_CLOCK=1 only). With nothing left to repair it passes through as eco.odb;
 # otherwise its repair is routed as above. The third round's routed result is eco.odb as it stands.
 set -eo pipefail
 out=build/apc
@@ -42,6 +42,10 @@ route_repaired() {
 }
 
 route_repaired 1
+# Further rounds with env ECO_CLOCK=1 only (see flow/eco.tcl)
+if [ "${ECO_CLOCK:-0}" != 1 ]; then
+  exit 0
+fi
 for round in 2 3; do
   prev=$out/eco_round$((round - 1)).odb
   mv $out/eco.odb "$prev"
