@@ -134,3 +134,17 @@ for sign-off of each copy from the netlist and SPEF. The comparison without
 margins was run at SS only. ``make handoff`` was not run from an empty
 build folder. The finishing stage and the view rules were run on copies of
 r4's databases. No top-level tool has read the new abstract.
+
+Views of r7
+-----------
+
+Run r7 (``make signoff RECORD=1`` on 4dbfca6) built every view with ``make
+handoff`` from an empty build folder, each Liberty corner in a session of
+its own. ``scripts/compare_views.tcl`` was then run at SS and at FF on r7's
+build (the commands of ``make compare-views``, run by hand so that make did
+not rebuild the flow). The pattern is r4's: the model is optimistic by the
+left-out uncertainty and derates. The largest differences are 73.5 ps at SS
+(``cmp_resp_ready`` setup, -73.5 ps, and ``sched_hint_ready`` clock to
+output, -73.4 ps) and 57.4 ps at FF. On r7, ``make lef-bands`` passed (0
+shapes in the M7 bands; 408 pins, 406 signal), and ``signoff`` drc and lvs
+passed on the GDS.

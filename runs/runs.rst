@@ -188,8 +188,20 @@ global routing and DRC from detailed routing.
      - 52,114
      - 55.3%
 
+   * - e8
+     - e55ccd9, ``ECO_CLOCK=1``, on r7's ``route.odb``
+     - three ECO rounds, extracted, and ``signoff``
+     - +4.7
+     - 0.0
+     - +5.2 (signoff)
+     - 0
+     - 0
+     - not recorded
+     - not recorded
+
 Records: ``p1_p2_prefetch_loop.rst``, ``p3_loops_cut.rst``,
 ``c1_first_tree.rst``, ``c2_c3_tree_and_chains.rst``, ``r4_first_route.rst``,
 ``b5_version_wrap_and_hint_stream.rst``, ``s5_register_names.rst``,
 ``fp5_ir_and_macro_gap.rst``, ``c5_tree_slew_hold.rst``, ``e5_incremental_eco.rst``,
-``h1_views.rst``, ``r6_run_of_record.rst``, ``r7_run_of_record.rst``.
+``h1_views.rst``, ``r6_run_of_record.rst``, ``r7_run_of_record.rst``,
+``e8_clock_eco.rst``.
