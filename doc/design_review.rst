@@ -6,7 +6,8 @@ cases through it and keeping only faults that could be shown with a failing
 case (DR-1 to DR-11). A second round covered later changes to the
 architecture (R2-1 to R2-6), the Murphi models added M-1 to M-4 and the
 four-state check X-1. A third round covered the descriptor version halves
-and the prefetch offer rule (R3-1 and R3-2). Every fix below is the one that
+and the prefetch offer rule (R3-1 and R3-2). A fourth covered the clock gates
+in front of the SRAM clock pins (R4-1 to R4-3). Every fix below is the one that
 the specification now states. The last column names
 the testbench run, CI check or model run that covers the case.
 
@@ -235,6 +236,45 @@ the testbench run, CI check or model run that covers the case.
      - none
      - None needed.
      - prefetch (``hint_stream``, 0.25 a cycle or more)
+   * - R4-1
+     - Power on the sustained workload, from ``signoff`` on run r15: 53.21 mW,
+       of which 25.2 mW is the SRAMs' Liberty clock-pin energy (1.345 pJ on
+       each rising and each falling edge of the 11 macro clock pins, with no
+       condition on the enable). Every pin was clocked on every cycle, so the
+       fill tracker, whose write port is enabled 0.22 of the time, cost as
+       much as a tag SRAM at 0.54.
+     - high
+     - Each wrapper clocks each macro clock pin through a clock gate enabled
+       by that port's enable (``ce``, ``ren``, ``wen``), with ``scan_en`` as
+       its test enable. A gated macro keeps its last read, as with its enable
+       low, so no read data changes.
+     - ``signoff`` power, bench, equiv and gatesim
+   * - R4-2
+     - The age file was read by every set operation (0.86 of the cycles),
+       but a release-only or retire operation never uses the ages. Its read
+       cannot simply be dropped, because CMP forwarded the ages of whatever
+       set operation was in WB or WB2. A lookup, a release and a lookup to
+       set 9 in consecutive slots would then give the second lookup the
+       release's stale ages from WB, and the victim choice would use them.
+     - medium
+     - Only lookups and prefetches read the ages. Ages are forwarded only
+       from a lookup or prefetch in WB or WB2 (``cmp_age_from_wb``,
+       ``cmp_age_from_wb2``, registered one-hot selects as before), so the
+       second lookup takes them from the first one in WB2. An assertion
+       holds every age write to a lookup or a sweep.
+     - ``limits``, ``random`` (with the WB2 age select tied to 0 on a copy
+       of the RTL, ``limits`` failed with 5 mismatches and ``random`` with a
+       wrong victim)
+   * - R4-3
+     - A gate's enable must arrive before the gate's own clock edge, and the
+       gate is clocked one stage ahead of the flops that compute the enable.
+       Worked with the tag SRAM enable, which is the IS decode of the issue
+       register ANDed with the hold from WB, and the fill tracker's read
+       enable, which comes from the completion compare.
+     - low
+     - The enable paths are timed by ``signoff`` as clock-gating checks at SS
+       in both modes, and the run record gives their worst slack.
+     - ``signoff`` timing
 
 Surviving mutants
 -----------------
@@ -264,17 +304,13 @@ logic).
        blocked hints ("prefetch 1 fetched address 0x02020ba2000, expected
        page 0xba1").
    * - 16
-     - ``u_fill.u_tracker.ren`` stuck at 1 (tracker read enable)
+     - ``u_fill.u_tracker.ren`` stuck at 1 at the macro's ``ren_in`` (tracker
+       read enable)
      - survives
-     - The tracker then reads the word at ``tracker_raddr`` on every edge
-       instead of keeping its last read, so ``read_entry`` differs only in
-       cycles where nothing uses it. The descriptor FIFO stores
-       ``desc_data`` only on a push, which needs ``in_flight``, and that is
-       set only by an edge with ``send_read`` high, on which the design
-       reads the same address. ``sb_set_frame``, ``pf_cpl_tenant`` and
-       ``pf_cpl_valid`` load one edge after a completion's read, which the
-       design also enables, and are used only with ``sb_set_valid`` or
-       ``pf_cpl_valid``. These are extra reads whose data no output uses.
+     - The tracker's read clock gate takes its enable before the mutated
+       pin, so the macro still gets a clock edge only on cycles where the
+       design reads, and on those cycles ``ren_in`` is 1 anyway. The mutant
+       changes no edge on which the macro reads.
    * - 102 (control)
      - ``test_mode`` stuck at 0 in the bypass of
        ``u_dma_bridge.u_desc_fifo.u_wr_rst_back``

@@ -186,7 +186,12 @@ Lookups
 
 In CMP a lookup takes, for each field of its set, the newest of the WB copy,
 the WB2 copy and the memory read. The same holds for the descriptor word
-(matched on adapter/2). The scoreboard row is different, because completions
+(matched on adapter/2). Only lookups and prefetches read the age file, because
+nothing else uses the ages, so release-only and retire operations carry no
+ages and the ages come from the newest lookup of the set in WB or WB2, or
+else from the read. For example, a lookup, a release and a second lookup to
+set 9 in consecutive slots: the second lookup takes the ages from the first
+in WB2, not from the release in WB. The scoreboard row is different, because completions
 set its bits outside the pipeline: CMP takes only the bits that WB and WB2
 clear from those stages, and every other bit from the row read at the end of
 IS. Taking the whole row from WB would lose a completion that arrived after
@@ -452,6 +457,14 @@ hold check.
 In the shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
 10 ns. Every clock gate is then open through its test enable.
 
+Each SRAM clock pin has a clock gate of its own in the memory wrapper, enabled
+by that port's enable (``ce`` of an SRAM, ``ren`` or ``wen`` of a register
+file). The macros' Liberty charges their clock-pin energy on every edge, with
+no condition on the enable, so an ungated pin costs the same on the fill
+tracker as on a busy tag SRAM. A gated macro keeps its last read at its
+outputs, as it does with its enable low. On the sustained workload the enables
+are high about half of the time, except the pin file's.
+
 Resets
 ------
 
@@ -606,24 +619,32 @@ Clock tree
 Each clock gets a tree of ``BUFx12`` cells from its port, with clusters of at
 most 16 sinks within 20 um and a buffer at least every 40 um. The tree builder
 would give the SRAMs a tree of their own, clocked well apart from the flops
-that talk to them, so their clock pins are taken off the net before the tree
-is built. Afterwards each SRAM clock pin gets its own buffer, fed from the net
-two stages above its nearest register leaf, so that the SRAM is clocked one
-stage ahead of the flops. Its read data then starts earlier into the CMP loop,
-and its inputs, which need about 50 ps of hold, gain the same margin. The
-buffer stands just outside the macro edge nearest the pin, so the long wire is
-on its input and the SRAM clock pin sees a short one.
+that talk to them, so the clock pins of their clock gates are taken off the
+net before the tree is built. Afterwards each of those gates is fed from the
+net two stages above its nearest register leaf, so that the SRAM is clocked
+one stage (the gate) ahead of the flops. Its
+read data then starts earlier into the CMP loop, and its inputs, which need
+about 50 ps of hold, gain the same margin. The gate stands just outside the
+macro edge nearest the pin, so the long wire is on its input and the SRAM
+clock pin sees a short one. Its enable comes from IS or WB registers and must
+arrive one stage before their own clock edge.
 
 The builder balances gated against ungated flops, so every clock gate is
 clocked earlier than its flops by the gated subtree, and a clock-gate enable
 path loses that time. Port budgets count from the mean clock arrival at the
 registers, so the constraints are read again once the tree is built.
 
-The clock enters on the south edge at x 86.4 um, below the centroid of the
-core registers (86.2, 59.5 um), with ``rst_n`` beside it. In the south-west
-corner, where the pin placer had put it, its net ran about 80 um to the tree,
-and the mean insertion at SS was 49 ps longer (376.6 against 327.4 ps at the
-tree stage).
+The clock enters on the south edge below the directory channel, where the
+core registers gather (their centroid was at 86.2, 59.5 um in r7's
+placement). The floorplan script finds the tag columns by their macros and
+puts ``clk`` on the M5 track nearest the centre line of the channel between
+the west column's east edge and the east column's west edge. ``rst_n`` goes
+ten M5 tracks (0.48 um) east of it. With the columns of the current floorplan
+(edges at 70.632 and 102.416 um) the pin's centre line is at x 86.508 um. If
+the columns move, the pin follows them. Up to r15 the pin was fixed 0.096 um
+further west, at x 86.412 um. In the south-west corner, where the pin placer
+had put it, its net ran about 80 um to the tree, and the mean insertion at SS
+was 49 ps longer (376.6 against 327.4 ps at the tree stage).
 
 The builder sizes leaves by sink count and diameter, not by slew. Sign-off
 holds every register clock pin to 60 ps of slew at TT on extracted wires. After
@@ -646,7 +667,12 @@ clocked within 5% of the period (58.8 ps) of the mean arrival. Each core chain
 begins and ends on the two leaves of its stripe whose mean arrival lies nearest
 the mean of all core registers. A late leaf is ranked as twice as far, because
 the ECO can delay an early register's clock with buffers but cannot advance a
-late one, and a gated leaf 10 ps farther. The ECO then puts buffers in front
+late one, and a gated leaf 10 ps farther. Because the scan ports enter beside
+``clk`` at the south centre, every um between a leaf's centre and the chain's
+``scan_in`` port (for the last leaf, its ``scan_out`` port) adds 0.2 ps to the
+rank. Across the 117 um height of a stripe that is at most 23 ps, less than
+half the 58.8 ps, and it keeps the port nets short where the stripe reaches
+towards the ports. The ECO then puts buffers in front
 of any port register still more than 40 ps before the mean on extracted wires.
 
 Once the tree is built, the core chains are dealt whole clock leaves from

@@ -1,4 +1,4 @@
-# Clock tree of apc: trees for clk and noc_clk, SRAM clocks on the register tree, setup and hold repair, reports
+# Clock tree of apc: trees for clk and noc_clk, SRAM clock gates on the register tree, setup and hold repair, reports
 source flow/platform.tcl
 set_thread_count 4
 
@@ -24,20 +24,33 @@ set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
-# SRAM clock pins off the net
-# The tree builder would give the macros a tree of their own, clocked well apart from the flops that
-# talk to them. Their pins are taken off the net here and hung on the nearest register leaf afterwards.
-set sram_clocks {}
+# SRAM clock gates off the net
+# Every macro clock pin is driven by its own clock gate, enabled only on cycles that use the port. The
+# tree builder would give those gates and the macros a tree of their own, clocked well apart from the
+# flops that talk to them, so each gate's clock pin is taken off the net here and hung on the nearest
+# register leaf afterwards.
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      lappend sram_clocks $iterm $net
-      $iterm disconnect
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
     }
+    set gate ""
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        set gate [$driver getInst]
+      }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]] || [llength [$net getITerms]] != 2} {
+      utl::error FLW 34 "[$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate of its own"
+    }
+    set gate_clock [$gate findITerm CLK]
+    lappend sram_gates $iterm $gate [$gate_clock getNet]
+    $gate_clock disconnect
   }
 }
 
@@ -50,7 +63,7 @@ clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -
   -dont_use_dummy_load
 repair_clock_nets
 
-# SRAM clock pins back on the register tree
+# SRAM clock gates back on the register tree
 # A leaf is a net below the root reached through tree buffers alone, never through a clock gate,
 # that clocks at least one flop.
 proc driver_of {net} {
@@ -74,8 +87,12 @@ proc beside_pin {iterm master} {
     [list [expr {[$box yMax] - $y}] [expr {$x - $width / 2}] [expr {[$box yMax] + $gap}]]]
   return [lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2]
 }
+# The wrapper's ICGx1 gave the 25 fF SRAM clock pin 233 ps of slew at SS and clocked the SRAM 100 ps
+# late, so that 555 SRAM inputs needed hold buffers. The gate is sized up to ICGx8DC here, which the
+# repair steps leave alone, since ICG cells are not for them to use.
+set sram_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 set sram_pins 0
-foreach {iterm root} $sram_clocks {
+foreach {iterm gate root} $sram_gates {
   set leaves {}
   set nets [list $root]
   while {[llength $nets]} {
@@ -119,25 +136,21 @@ foreach {iterm root} $sram_clocks {
     utl::error FLW 31 "No register leaf for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
 
-  # Each SRAM clock pin gets its own buffer, fed from the net two stages above the leaf, so the SRAM is
-  # clocked one stage ahead of the flops. Its read data so starts earlier into the compare and victim
-  # loop, and its inputs, which need about 50 ps of hold, gain the same margin. The buffer stands just
-  # outside the macro edge nearest the pin. Placed at the stage buffer instead, it drove up to 30 um of
-  # wire into the pin and the fill tracker's read clock reached 122 ps of slew.
+  # Each gate is fed from the net two stages above the leaf, so the SRAM is clocked one stage (the
+  # gate) ahead of the flops. Its read data so starts earlier into the compare and victim loop, and
+  # its inputs, which need about 50 ps of hold, gain the same margin. The gate stands just outside the
+  # macro edge nearest the pin, so that its output net is short. A buffer driving the pin from the
+  # stage buffer's place once took up to 30 um of wire and 122 ps of slew at the fill tracker.
   set leaf_buffer [driver_of $best]
   set stage_buffer [driver_of [[$leaf_buffer findITerm A] getNet]]
   set source [[$stage_buffer findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] sram_clock_buffer_$sram_pins]
-  set clock_net [odb::dbNet_create $block sram_clock_$sram_pins]
-  $clock_net setSigType CLOCK
-  [$buffer findITerm A] connect $source
-  [$buffer findITerm Y] connect $clock_net
-  $iterm connect $clock_net
-  $buffer setLocation {*}[beside_pin $iterm [$buffer getMaster]]
-  $buffer setPlacementStatus PLACED
+  [$gate findITerm CLK] connect $source
+  $gate swapMaster $sram_gate_master
+  $gate setLocation {*}[beside_pin $iterm [$gate getMaster]]
+  $gate setPlacementStatus PLACED
   incr sram_pins
   puts [format "cts: %s/%s from %s through %s, leaf %s %.1f um away" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$source getName] [$buffer getName] [$best getName] \
+    [[$iterm getMTerm] getName] [$source getName] [$gate getName] [$best getName] \
     [expr {$best_distance / double([$block getDefUnits])}]]
 }
 
@@ -279,8 +292,7 @@ close $slack
 lassign [cell_counts $block] cells slvt area
 set clock_buffers 0
 foreach inst [$block getInsts] {
-  if {[string match clkbuf* [$inst getName]] || [string match delaybuf* [$inst getName]] ||
-      [string match sram_clock_buffer* [$inst getName]]} {
+  if {[string match clkbuf* [$inst getName]] || [string match delaybuf* [$inst getName]]} {
     incr clock_buffers
   }
 }

@@ -273,6 +273,7 @@ module apc #(
   apc_directory u_directory (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .is_valid        (is_valid),
     .is_op           (is_op),
     .is_releases     (is_releases),
@@ -365,6 +366,7 @@ module apc #(
   apc_fill u_fill (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .fill_free_valid (fill_free_valid),
     .fill_free_tag   (fill_free_tag),
     .fill_take       (fill_take),

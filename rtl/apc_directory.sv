@@ -13,6 +13,7 @@ module apc_directory
 (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      scan_en,
 
   // issue register
   input  logic                      is_valid,
@@ -81,12 +82,14 @@ module apc_directory
   logic                      cmp_valid;
   op_t                       cmp_op;
   logic                      cmp_set_op;
+  logic                      cmp_lookup_op;
   logic                      wb_valid;
   /* verilator lint_off UNUSEDSIGNAL */
   // WB has no use for the page, which CMP turns into the fill offset.
   op_t                       wb_op;
   /* verilator lint_on UNUSEDSIGNAL */
   logic                      wb_set_op;
+  logic                      wb_lookup_op;
   logic                      wb_array_write;
   logic [3:0]                wb_tag_sram_we;
   logic                      wb_desc_we;
@@ -108,6 +111,9 @@ module apc_directory
   logic same_key;
   logic desc_from_wb;
   logic desc_from_memory;
+  logic age_from_wb;
+  logic age_from_wb2;
+  logic age_from_memory;
 
   assign from_wb = cmp_valid && cmp_set_op && cmp_op.set == is_op.set;
   assign match_wb2 = wb_valid && wb_set_op && wb_op.set == is_op.set;
@@ -116,6 +122,12 @@ module apc_directory
   assign same_key = cmp_op.adapter == is_op.adapter && cmp_op.page == is_op.page;
   assign desc_from_wb = cmp_valid && cmp_op.kind == KIND_CFG_WRITE && !cmp_op.cfg_addr[11] && cmp_op.adapter[8:1] == is_op.adapter[8:1];
   assign desc_from_memory = !desc_from_wb && is_op.kind != KIND_SWEEP;
+
+  // Only lookups read the ages, so a release or retire operation carries
+  // none, and ages are forwarded from the newest lookup of the set instead.
+  assign age_from_wb = cmp_valid && cmp_lookup_op && cmp_op.set == is_op.set;
+  assign age_from_wb2 = !age_from_wb && wb_valid && wb_lookup_op && wb_op.set == is_op.set;
+  assign age_from_memory = !age_from_wb && !age_from_wb2 && is_op.kind != KIND_SWEEP;
 
   // Memory ports
   logic [WAYS/2-1:0][63:0] tag_rdata;
@@ -132,44 +144,49 @@ module apc_directory
   logic                    tag_read;
   logic                    desc_read;
   logic                    set_read;
+  logic                    age_read;
   logic [SET_BITS-1:0]     tag_addr;
   logic [DESC_WORD_BITS-1:0] desc_addr;
 
   assign tag_read = is_go && is_tag_reader;
   assign desc_read = is_go && is_array_reader;
   assign set_read = is_go && is_set_op;
+  assign age_read = is_go && is_lookup;
   assign tag_addr = wb_array_write ? wb_op.set : is_op.set;
   assign desc_addr = wb_desc_we ? wb_op.adapter[8:1] : is_op.adapter[8:1];
 
   for (genvar k = 0; k < WAYS / 2; k++) begin : g_tag
     apc_sram_128x64 u_tag (
-      .clk  (clk),
-      .ce   (tag_read || wb_tag_sram_we[k]),
-      .we   (wb_tag_sram_we[k]),
-      .addr (tag_addr),
-      .wdata({wb_tag_word[2 * k + 1], wb_tag_word[2 * k]}),
-      .rdata(tag_rdata[k])
+      .clk        (clk),
+      .test_enable(scan_en),
+      .ce         (tag_read || wb_tag_sram_we[k]),
+      .we         (wb_tag_sram_we[k]),
+      .addr       (tag_addr),
+      .wdata      ({wb_tag_word[2 * k + 1], wb_tag_word[2 * k]}),
+      .rdata      (tag_rdata[k])
     );
   end
 
   apc_sram_256x128 u_desc (
-    .clk  (clk),
-    .ce   (desc_read || wb_desc_we),
-    .we   (wb_desc_we),
-    .addr (desc_addr),
-    .wdata(wb_desc_word),
-    .rdata(desc_rdata)
+    .clk        (clk),
+    .test_enable(scan_en),
+    .ce         (desc_read || wb_desc_we),
+    .we         (wb_desc_we),
+    .addr       (desc_addr),
+    .wdata      (wb_desc_word),
+    .rdata      (desc_rdata)
   );
 
   apc_rf_128x64 u_age (
-    .clk  (clk),
-    .ren  (set_read),
-    .raddr(is_op.set),
-    .rdata(age_rdata),
-    .wen  (wb_age_we),
-    .waddr(wb_op.set),
-    .wdata(wb_ages),
-    .wmask({64{1'b1}})
+    .clk        (clk),
+    .test_enable(scan_en),
+    .ren        (age_read),
+    .raddr      (is_op.set),
+    .rdata      (age_rdata),
+    .wen        (wb_age_we),
+    .waddr      (wb_op.set),
+    .wdata      (wb_ages),
+    .wmask      ({64{1'b1}})
   );
 
   always_comb begin
@@ -179,14 +196,15 @@ module apc_directory
   end
 
   apc_rf_128x64 u_pin (
-    .clk  (clk),
-    .ren  (set_read),
-    .raddr(is_op.set),
-    .rdata(pin_rdata),
-    .wen  (|wb_pin_we),
-    .waddr(wb_op.set),
-    .wdata(wb_pins),
-    .wmask(pin_wmask)
+    .clk        (clk),
+    .test_enable(scan_en),
+    .ren        (set_read),
+    .raddr      (is_op.set),
+    .rdata      (pin_rdata),
+    .wen        (|wb_pin_we),
+    .waddr      (wb_op.set),
+    .wdata      (wb_pins),
+    .wmask      (pin_wmask)
   );
 
   assign sb_row_set = is_op.set;
@@ -200,6 +218,9 @@ module apc_directory
   logic                 cmp_same_key;
   logic                 cmp_desc_from_wb;
   logic                 cmp_desc_from_memory;
+  logic                 cmp_age_from_wb;
+  logic                 cmp_age_from_wb2;
+  logic                 cmp_age_from_memory;
   logic [WAYS-1:0]      cmp_row_filled;
   logic [WAYS-1:0]      cmp_row_failed;
   logic [WAYS-1:0][3:0] cmp_releases;
@@ -223,6 +244,10 @@ module apc_directory
     cmp_same_key <= same_key;
     cmp_desc_from_wb <= desc_from_wb;
     cmp_desc_from_memory <= desc_from_memory;
+    cmp_lookup_op <= is_lookup;
+    cmp_age_from_wb <= age_from_wb;
+    cmp_age_from_wb2 <= age_from_wb2;
+    cmp_age_from_memory <= age_from_memory;
     cmp_row_filled <= sb_row_filled;
     cmp_row_failed <= sb_row_failed;
   end
@@ -274,7 +299,7 @@ module apc_directory
     end
   end
 
-  assign age = ({64{cmp_from_wb}} & wb_ages) | ({64{cmp_from_wb2}} & wb2_ages) | ({64{cmp_from_memory}} & age_rdata);
+  assign age = ({64{cmp_age_from_wb}} & wb_ages) | ({64{cmp_age_from_wb2}} & wb2_ages) | ({64{cmp_age_from_memory}} & age_rdata);
   assign pins = ({64{cmp_from_wb}} & wb_pins) | ({64{cmp_from_wb2}} & wb2_pins) | ({64{cmp_from_memory}} & pin_rdata);
   assign cleared = ({WAYS{cmp_from_wb}} & wb_clear) | ({WAYS{cmp_match_wb2}} & wb2_clear);
   assign filled = cmp_row_filled & ~cleared;
@@ -578,6 +603,7 @@ module apc_directory
   always_ff @(posedge clk) begin
     wb_op <= cmp_op;
     wb_set_op <= cmp_set_op;
+    wb_lookup_op <= cmp_lookup_op;
     wb_status <= status;
     wb_way <= chosen_way;
     wb_frame_valid <= |chosen;
@@ -697,6 +723,7 @@ module apc_directory
       assert (!(fill_take && wb_valid && wb_fill && fill_free_tag == wb_fill_tag));
       assert (!(tag_read && wb_array_write));
       assert (!(desc_read && wb_desc_we));
+      assert (!wb_age_we || wb_lookup_op || wb_op.kind == KIND_SWEEP);
       assert (!(retire_start && retire_busy));
     end
   end

@@ -8,6 +8,7 @@ module apc_fill
 (
   input  logic                     clk,
   input  logic                     rst,
+  input  logic                     scan_en,
 
   // free tag, CMP
   output logic                     fill_free_valid,
@@ -196,14 +197,15 @@ module apc_fill
   assign tracker_raddr = cpl_match ? cpl_tag : send_tag;
 
   apc_rf_64x64 u_tracker (
-    .clk  (clk),
-    .ren  (tracker_ren),
-    .raddr(tracker_raddr),
-    .rdata(read_entry),
-    .wen  (fill_wr_valid),
-    .waddr(fill_wr_tag),
-    .wdata(write_entry),
-    .wmask({64{1'b1}})
+    .clk        (clk),
+    .test_enable(scan_en),
+    .ren        (tracker_ren),
+    .raddr      (tracker_raddr),
+    .rdata      (read_entry),
+    .wen        (fill_wr_valid),
+    .waddr      (fill_wr_tag),
+    .wdata      (write_entry),
+    .wmask      ({64{1'b1}})
   );
 
   // Descriptor

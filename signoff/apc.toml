@@ -133,3 +133,8 @@ max = 176.581
 figure = "die_height_um"
 min = 117.719
 max = 117.721
+
+# Power on the sustained workload, 15% below release 1.1
+[[goal]]
+figure = "power_mw"
+max = 45.0
