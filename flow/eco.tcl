@@ -24,6 +24,14 @@ if {[info exists ::env(ECO_ROUND)]} {
 read_stage $eco_in
 set block [ord::get_db_block]
 
+# Parasitics of the routed wires, extracted in a session of their own. They are read before the
+# constraints so that at_mean_arrival picks its reference register on extracted wires, and again
+# after them, because the timer keeps the reduced nets from before the SDC's set_load. With both
+# corners loaded the pick is still one register for both, so on r15 the port paths read up to 0.7 ps
+# (hold) and 1.2 ps (setup) above sign-off, which times each corner against its own register.
+read_spef -corner ss $eco_spef
+read_spef -corner ff $eco_spef
+
 set ::clock_tree_built 1
 source flow/constraints.tcl
 read_constraints
@@ -31,8 +39,6 @@ source $kit_dir/setRC_m7.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 set_dont_use $dont_use_cells
-
-# Parasitics of the routed wires, extracted in a session of their own
 read_spef -corner ss $eco_spef
 read_spef -corner ff $eco_spef
 

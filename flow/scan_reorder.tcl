@@ -81,6 +81,10 @@ for {set chain $core_chains} {$chain < [dict size $chains]} {incr chain} {
 # and ends on the two leaves of its stripe nearest the mean of all core registers. A late leaf counts
 # double, since the ECO can delay an early register's clock but not advance a late one, and a gated
 # leaf 10 ps more, since gated leaves moved furthest between the tree and the routed block.
+# The scan ports sit beside clk at the south centre, and in r15 chain starts lay up to about 150 um from
+# them. Each um between a leaf's centre and its port counts 0.2 ps, so the scan_in and scan_out nets
+# stay short while the stripe's full height (117 um) still weighs less than half the specification's 5%.
+set port_weight 0.2
 set arrival_sum 0.0
 set arrival_count 0
 for {set chain 0} {$chain < $core_chains} {incr chain} {
@@ -116,8 +120,19 @@ proc leaf_gated {net} {
   return 0
 }
 
+# Centre of a port's first pin in database units
+proc port_centre {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 47 "no port named $name"
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # The best leaf for a chain end: list of the leaf's entry and its score
-proc end_leaf {entries mean} {
+proc end_leaf {entries mean port} {
+  lassign $port port_x port_y
   set ranked {}
   foreach entry $entries {
     set members [lindex $entry 4]
@@ -125,7 +140,9 @@ proc end_leaf {entries mean} {
       continue
     }
     set offset [expr {[lindex $entry 3] - $mean}]
-    set score [expr {abs($offset) + max($offset, 0.0) + ([leaf_gated [lindex $entry 0]] ? 10.0 : 0.0)}]
+    set distance [expr {double(abs([lindex $entry 1] - $port_x) + abs([lindex $entry 2] - $port_y)) / $::dbu}]
+    set score [expr {abs($offset) + max($offset, 0.0) + ([leaf_gated [lindex $entry 0]] ? 10.0 : 0.0) +
+      $::port_weight * $distance}]
     lappend ranked [list $score $entry]
   }
   if {![llength $ranked]} {
@@ -150,12 +167,12 @@ foreach chain [lsort -integer [dict keys $dealt]] {
   set first_leaf ""
   set last_leaf ""
   if {$chain < $core_chains && [llength $stripe] > 2} {
-    set first_entry [end_leaf [lmap leaf $stripe { dict get $by_leaf $leaf }] $core_mean]
+    set first_entry [end_leaf [lmap leaf $stripe { dict get $by_leaf $leaf }] $core_mean [port_centre "scan_in\[$chain\]"]]
     if {$first_entry ne ""} {
       set first_leaf [lindex $first_entry 0]
       set stripe [lsearch -all -inline -not -exact $stripe $first_leaf]
     }
-    set last_entry [end_leaf [lmap leaf $stripe { dict get $by_leaf $leaf }] $core_mean]
+    set last_entry [end_leaf [lmap leaf $stripe { dict get $by_leaf $leaf }] $core_mean [port_centre "scan_out\[$chain\]"]]
     if {$last_entry ne ""} {
       set last_leaf [lindex $last_entry 0]
       set stripe [lsearch -all -inline -not -exact $stripe $last_leaf]
@@ -191,8 +208,10 @@ foreach chain [lsort -integer [dict keys $dealt]] {
     foreach leaf [list $first_leaf $last_leaf] side {first last} {
       if {$leaf ne ""} {
         set entry [dict get $by_leaf $leaf]
-        lappend chain_ends [format "chain %d %s leaf %s, %s, %.1f ps from the mean" $chain $side [$leaf getName] \
-          [expr {[leaf_gated $leaf] ? "gated" : "ungated"}] [expr {[lindex $entry 3] - $core_mean}]]
+        lassign [port_centre [expr {$side eq "first" ? "scan_in\[$chain\]" : "scan_out\[$chain\]"}]] port_x port_y
+        lappend chain_ends [format "chain %d %s leaf %s, %s, %.1f ps from the mean, %.1f um from its port" $chain $side \
+          [$leaf getName] [expr {[leaf_gated $leaf] ? "gated" : "ungated"}] [expr {[lindex $entry 3] - $core_mean}] \
+          [expr {double(abs([lindex $entry 1] - $port_x) + abs([lindex $entry 2] - $port_y)) / $dbu}]]
       }
     }
   }

@@ -9,9 +9,18 @@ read_db $::env(ODB)
 foreach lib [concat [corner_libs $corner L] [corner_libs $corner SL] $macro_libs] {
   read_liberty $lib
 }
+
+# SPEF before the SDC, as sign-off reads them, because at_mean_arrival picks each clock's reference
+# register from the arrivals of that moment. Read after the SDC alone, the pick was made on bare nets
+# and r15's port paths came out 5 ps off sign-off's. The second read reaches the loads the SDC sets.
+read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 read_spef $::env(SPEF)
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  lassign [split $key ,] clock pin
+  puts "worst_paths: $clock port budgets count from $pin"
+}
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
