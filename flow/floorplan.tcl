@@ -238,17 +238,29 @@ foreach prefix {sched_req_ sched_hint_ cmp_resp_ cmp_rel_ cmp_q0_ cmp_q1_ dma_de
   set_io_pin_constraint -group -order -pin_names $names
 }
 
-# Clock root. With no placed sinks the pin placer put clk in the south-west corner, and its net ran
-# about 80 um to the tree's root. The core registers' centroid lies at x 86 um, in the directory channel
-# between the two macro columns (r7's placement: 6,990 clk registers, centroid 86.2 um, 59.5 um), so
-# clk enters on the south edge below it, on an M5 track, and rst_n, whose synchronizer is clocked from
-# the same tree, five tracks east of it. Both stay fixed when the pins are placed again.
-set m5_pitch 0.096
-set m5_offset 0.012
-place_pin -pin_name clk -layer M5 -location [list [expr {$m5_offset + 900 * $m5_pitch}] 0.042] \
-  -pin_size {0.024 0.084}
-place_pin -pin_name rst_n -layer M5 -location [list [expr {$m5_offset + 905 * $m5_pitch}] 0.042] \
-  -pin_size {0.024 0.084}
+# Clock root
+# With no placed sinks the pin placer put clk in the south-west corner, about 80 um from the tree's root.
+# The core registers gather in the directory channel between the macro columns, so clk enters on the
+# south edge at the M5 track nearest the channel's centre line. rst_n, whose synchronizer hangs on the
+# same tree, goes ten M5 tracks (0.48 um) east of it. Both stay fixed when the pins are placed again.
+set channel_west [um [tcl::mathfunc::max {*}[lmap name [dict get $columns "west column"] {
+  [[$block findInst $name] getBBox] xMax
+}]]]
+set channel_east [um [tcl::mathfunc::min {*}[lmap name [dict get $columns "east column"] {
+  [[$block findInst $name] getBBox] xMin
+}]]]
+set channel_centre [expr {($channel_west + $channel_east) / 2}]
+
+set m5_tracks [lsort -integer [[$block findTrackGrid [$tech findLayer M5]] getGridX]]
+set centre_dbu [dbu $channel_centre]
+set nearest [lindex [lsort -integer -index 0 [lmap x $m5_tracks { list [expr {abs($x - $centre_dbu)}] $x }]] 0 1]
+set clk_track [lsearch -exact -integer $m5_tracks $nearest]
+set clk_x [um [lindex $m5_tracks $clk_track]]
+set rst_x [um [lindex $m5_tracks $clk_track+10]]
+puts [format "floorplan: channel from %.3f to %.3f um, clk on M5 at x %.3f um, rst_n at x %.3f um" \
+  $channel_west $channel_east $clk_x $rst_x]
+place_pin -pin_name clk -layer M5 -location [list $clk_x 0.042] -pin_size {0.024 0.084}
+place_pin -pin_name rst_n -layer M5 -location [list $rst_x 0.042] -pin_size {0.024 0.084}
 
 source flow/pins.tcl
 

@@ -132,6 +132,8 @@ in r7's placement is at (86.2, 59.5) um, in the directory channel between
 the macro columns. c10 and c11 fix ``clk`` on the south edge at x 86.4 um
 (an M5 track) and ``rst_n`` five tracks east of it, in the floorplan script,
 before the pins are placed.
+From c17 on, the floorplan takes the place from the macro columns instead
+(the M5 track nearest the centre of the channel between them, x 86.508 um).
 
 Trials
 ------

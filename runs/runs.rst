@@ -280,6 +280,27 @@ global routing and DRC from detailed routing.
      - 0
      - 51,351
      - 55.1%
+   * - s16
+     - 006feaa with the weighted chain ends, tree stage on r15's ``place.odb``
+     - cts
+     - +0.7
+     - 0.0
+     - +8.0
+     - not run
+     - not run
+     - 50,671
+     - 54.8%
+   * - c17
+     - 006feaa with ``flow/floorplan.tcl`` placing ``clk`` from the macro
+       columns
+     - cts
+     - +0.9
+     - 0.0
+     - +8.5
+     - not run
+     - not run
+     - 50,669
+     - 54.8%
 
 Records: ``p1_p2_prefetch_loop.rst``, ``p3_loops_cut.rst``,
 ``c1_first_tree.rst``, ``c2_c3_tree_and_chains.rst``, ``r4_first_route.rst``,
@@ -287,4 +308,6 @@ Records: ``p1_p2_prefetch_loop.rst``, ``p3_loops_cut.rst``,
 ``fp5_ir_and_macro_gap.rst``, ``c5_tree_slew_hold.rst``, ``e5_incremental_eco.rst``,
 ``h1_views.rst``, ``r6_run_of_record.rst``, ``r7_run_of_record.rst``,
 ``e8_clock_eco.rst``, ``c11_clock_root_chain_ends.rst``,
-``e12_eco_rounds.rst``, ``r15_run_of_record.rst``.
+``e12_eco_rounds.rst``, ``r15_run_of_record.rst``,
+``s16_flow_sta_against_signoff.rst``, ``c17_clock_pin_by_query.rst``,
+``h2_views_derates.rst``.
