@@ -63,7 +63,7 @@ $(OUT)/floorplan.odb: $(OUT)/synth.v flow/floorplan.tcl flow/pins.tcl flow/platf
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log | grep '^floorplan:\|ERROR'
 
-$(OUT)/place.odb: $(OUT)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_order.tcl flow/pins.tcl $(FLOW_SDC) constraints/apc_common.sdc
+$(OUT)/place.odb: $(OUT)/floorplan.odb flow/place.tcl flow/port_cells.tcl flow/scan_stitch.tcl flow/scan_order.tcl flow/pins.tcl $(FLOW_SDC) constraints/apc_common.sdc
 	@mkdir -p $(LOGS)
 	SDC=$(FLOW_SDC) $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/place.log | grep '^place:\|ERROR'
 
@@ -108,7 +108,7 @@ $(OUT)/apc_%.lib: $(OUT)/final.odb flow/views.tcl $(SDC_FILES)
 $(OUT)/apc_%.sdc: $(OUT)/final.odb flow/views.tcl constraints/apc_%.sdc constraints/apc_common.sdc flow/stage.tcl
 	MODE=$* $(OPENROAD) flow/views.tcl > $(LOGS)/views_$*_sdc.log 2>&1 || (tail -20 $(LOGS)/views_$*_sdc.log; exit 1)
 
-$(OUT)/global_place.odb: $(OUT)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_order.tcl flow/pins.tcl $(FLOW_SDC) constraints/apc_common.sdc
+$(OUT)/global_place.odb: $(OUT)/floorplan.odb flow/place.tcl flow/port_cells.tcl flow/scan_stitch.tcl flow/scan_order.tcl flow/pins.tcl $(FLOW_SDC) constraints/apc_common.sdc
 	@mkdir -p $(LOGS)
 	SDC=$(FLOW_SDC) PLACE_STOP=global $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/global_place.log | grep '^place:\|ERROR\|^tns\|^wns'
 
@@ -150,7 +150,7 @@ physical-cases:
 	ODB=$(PLACED) OUT=$(CASES)/cell_mix/slvt_swap.odb $(OPENROAD) tests/cases/cell_mix/slvt_swap.tcl
 	$(call expect_failure,ODB=$(CASES)/cell_mix/slvt_swap.odb REPORT=$(CASES)/cell_mix/slvt_swap.txt $(OPENROAD) scripts/cell_mix.tcl,$(CASES)/cell_mix/slvt_swap,more than 28%)
 
-.PHONY: lef-bands lef-cases compare-views
+.PHONY: lef-bands lef-cases compare-views compare-views-cases
 
 # LEF abstract: outline, pins with shapes, obstructions on M1 to M7 and nothing in the M7 bands
 LEF ?= $(OUT)/apc.lef
@@ -170,10 +170,16 @@ lef-cases:
 	$(call expect_failure,python3 scripts/check_lef_bands.py tests/cases/lef_bands/tiny_band_pin.lef,$(CASES)/lef_bands/tiny_band_pin,inside the M7 bands)
 
 # Liberty views against STA of the routed block, one corner a session
-compare-views: $(OUT)/apc_ss.lib $(OUT)/apc_ff.lib
+compare-views: $(OUT)/apc_ss.lib $(OUT)/apc_ff.lib scripts/compare_views_known.txt
 	CORNER=SS SDC=$(FLOW_SDC) $(OPENROAD) scripts/compare_views.tcl > $(LOGS)/compare_views_ss.log 2>&1 || (tail -20 $(LOGS)/compare_views_ss.log; exit 1)
 	CORNER=FF SDC=$(FLOW_SDC) $(OPENROAD) scripts/compare_views.tcl > $(LOGS)/compare_views_ff.log 2>&1 || (tail -20 $(LOGS)/compare_views_ff.log; exit 1)
-	@grep -h "Largest" $(OUT)/reports/compare_views_ss.txt $(OUT)/reports/compare_views_ff.txt
+	@grep -h "Largest\|Outside" $(OUT)/reports/compare_views_ss.txt $(OUT)/reports/compare_views_ff.txt
+
+# The bad input of the comparison: the SS model with one setup arc 20 ps low
+compare-views-cases: $(OUT)/apc_ss.lib
+	@mkdir -p $(CASES)/compare_views
+	python3 tests/cases/compare_views/shift_setup.py $(OUT)/apc_ss.lib $(CASES)/compare_views/shift_setup.lib
+	$(call expect_failure,CORNER=SS SDC=$(FLOW_SDC) LIB=$(CASES)/compare_views/shift_setup.lib REPORT=$(CASES)/compare_views/shift_setup.txt $(OPENROAD) scripts/compare_views.tcl,$(CASES)/compare_views/shift_setup,not listed)
 
 # The project's own checks on the final layout: floorplan and scan targets, four-state start, scan
 # shift, track account, cell mix and the LEF abstract. Each runs and the target fails if any failed.

@@ -21,9 +21,10 @@ compute ports cross a routing channel to the east, so they are budgeted with
 10 fF of load against 4 fF on the west. Every signal pin is 0.024 um wide at a pitch of
 0.096 um, on M4 on the west and east edges and on M5 on the north and south
 edges. The figures below are for a copy in R0, from the final layout of run
-r15, and give the low edge of each pin shape. The floorplan fixes ``clk`` and
-``rst_n`` below the centre of the block's registers, and the pin placer puts
-the others beside the cells that use them.
+r15, and give the low edge of each pin shape. The floorplan places ``clk`` on
+the M5 track nearest the centre line of the channel between the two tag
+columns, and ``rst_n`` 0.48 um east of it. The pin placer puts the others
+beside the cells that use them.
 
 .. list-table::
    :header-rows: 1
@@ -88,6 +89,13 @@ the others beside the cells that use them.
      - south
      - M5
      - x 137.856
+
+In r15 ``clk`` was still fixed at x 86.400. Placed from the tag columns, it
+lies one pin pitch further east, at x 86.496, with ``rst_n`` at x 86.976. In
+placement c17 the scan pins followed by the same pitch (``scan_in`` from
+x 87.072 and ``scan_out`` from x 91.680), ``scan_en`` went to x 8.064 and
+``test_mode`` stayed at x 137.856. The table keeps r15's figures until the next
+run of record.
 
 Note that the NoC clock and reset enter on the north edge next to the DMA
 ports, while ``clk``, ``rst_n`` and the scan pins are on the south edge.
@@ -406,31 +414,63 @@ the one nearest the mean clock arrival, so the SDC reads only against
 and hold constraints and clock-to-output delays at its pins, counted from
 the clock pin.
 
-``make compare-views`` compares the Liberty model with timing of the routed
-block at each corner. On run r4 the model leaves out the clock uncertainty and
-the 5% OCV derates of the block's constraints, so it is optimistic at SS and
-at FF alike.
+The output cell of every port, and the input buffer of every input, is
+placed at its pin, so the wire between the model's pin and the last cell is
+a few microns long. The model's clock-to-output tables are built from that
+cell's own load table, and they do not hold a long wire behind the pin.
+
+Margins on the model
+--------------------
+
+``write_timing_model`` sets the block's derates aside, and a derate on the
+model cannot restore them in a setup or hold arc, because such an arc takes
+the late data path less the early clock path. ``make views`` therefore
+writes every setup and hold value of an input as the block's own figure with
+the 5% OCV derates of the cells and wires and the 10% derates of the SRAMs,
+but without clock uncertainty. The two reset inputs are bounded by
+``set_max_delay`` and have no check inside the block, so their arcs stay as
+``write_timing_model`` writes them.
+
+The top level must apply these margins to each copy:
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Model against the block's own timing
-   * - setup constraint at an input
-     - 34 to 67 ps lower
-   * - hold constraint at an input
-     - 12 to 31 ps lower
-   * - clock to output, late
-     - 7 to 69 ps shorter
-   * - clock to output, early
-     - 9 ps shorter to 39 ps longer
+   * - Margin
+     - Applied to
+     - Value
+   * - setup uncertainty
+     - ``clk`` and ``noc_clk`` at the top level, so on the model's setup arcs
+     - 35 ps on ``clk``, 30 ps on ``noc_clk``
+   * - hold uncertainty
+     - both clocks, so on the model's hold arcs
+     - 8 ps
+   * - OCV derate on the instance
+     - ``set_timing_derate -cell_delay -late 1.05`` and ``-early 0.95`` on
+       every ``apc`` instance, so on the clock-to-output arcs
+     - 1.05 late, 0.95 early
 
-The two scheduler ready outputs differ by a further 35 to 46 ps at SS, which
-the margins do not explain.
+The derate on the instance does not touch the check arcs, which already
+carry the block's derates. A top level that derates every cell with
+``-cell_check`` as well must exclude the ``apc`` instances from it.
 
-Until the views carry that margin, the top level should time each copy from
-``final.v`` and ``final.spef`` for sign-off and use the Liberty model for
-planning only.
+Tolerance
+---------
+
+``make compare-views`` times ten inputs and eight outputs of the three
+interfaces in the routed block at SS and at FF, and compares each figure with
+the model under the margins above. A figure agrees when the model is within
+5 ps or 1% of the block's figure, whichever is larger. Every figure outside
+that tolerance must be listed with its cause in
+``scripts/compare_views_known.txt``, and the comparison fails on any figure
+outside it that is not listed.
+
+The model has one clock-to-output table, which is read for the early and the
+late path alike. The earliest clock-to-output of a port can be far shorter
+than its latest, so the early figures of the outputs are listed as known. At
+a neighbour's hold check the model is then optimistic by up to the amount
+listed, and the top level should take the hold figures of the outputs from
+the netlist and SPEF.
 
 What rests on estimates
 -----------------------

@@ -1,5 +1,6 @@
 # Liberty view of apc against STA of the routed block at the same corner (env CORNER: SS or FF)
 source flow/platform.tcl
+source flow/liberty.tcl
 set_thread_count 4
 
 set corner $::env(CORNER)
@@ -8,11 +9,36 @@ set spef_file [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "build/apc/final
 set lib_file [expr {[info exists ::env(LIB)] ? $::env(LIB) : "build/apc/apc_[string tolower $corner].lib"}]
 set report_file [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : \
   "build/apc/reports/compare_views_[string tolower $corner].txt"}]
-foreach file [list $odb_file $spef_file $lib_file] {
+set known_file [expr {[info exists ::env(KNOWN)] ? $::env(KNOWN) : "scripts/compare_views_known.txt"}]
+foreach file [list $odb_file $spef_file $lib_file $known_file] {
   if {![file exists $file]} {
     utl::error FLW 90 "No file at $file"
   }
 }
+
+# Margins that the top level puts on the model, as the integration notes give them: clock uncertainty
+# on the checks and the OCV derates on the model's delays
+set top_uncertainty {clk {setup 35 hold 8} noc_clk {setup 30 hold 8}}
+set top_derate {late 1.05 early 0.95}
+
+# Tolerance on every compared figure: 5 ps or 1% of the block's figure, whichever is larger
+proc tolerance {figure} {
+  return [expr {max(5.0, 0.01 * abs($figure))}]
+}
+
+# Arcs known to lie outside the tolerance: corner, port, edge, figure, then the cause
+set known {}
+set handle [open $known_file]
+foreach line [split [read $handle] \n] {
+  if {[string trim $line] eq "" || [string match "#*" [string trim $line]]} {
+    continue
+  }
+  if {![regexp {^\s*(\S+)\s+(\S+)\s+(rise|fall)\s+(setup|hold|late|early)\s+(.+)$} $line -> known_corner port edge figure cause]} {
+    utl::error FLW 89 "Line of $known_file not understood: $line"
+  }
+  dict set known "$known_corner $port $edge $figure" $cause
+}
+close $handle
 
 set inputs {sched_req_valid sched_req_data[63] sched_hint_valid sched_hint_data[0] cmp_resp_ready cmp_rel_valid
   cmp_q0_frame[0] dma_desc_ready dma_cpl_valid dma_cpl_data[0]}
@@ -24,38 +50,15 @@ set handle [open $lib_file]
 set liberty [read $handle]
 close $handle
 
-# Index of the brace that closes the group opened at or after start
-proc group_end {text start} {
-  set open [string first "\{" $text $start]
-  set depth 0
-  set length [string length $text]
-  for {set index $open} {$index < $length} {incr index} {
-    set char [string index $text $index]
-    if {$char eq "\{"} {
-      incr depth
-    } elseif {$char eq "\}"} {
-      incr depth -1
-      if {$depth == 0} {
-        return $index
-      }
-    }
-  }
-  utl::error FLW 91 "Unbalanced braces in $::lib_file"
-}
-
 # {related_pin timing_type {table {index values}}} for every timing group of a pin
 proc model_arcs {port} {
-  set start [string first "pin(\"$port\")" $::liberty]
-  if {$start < 0} {
+  set span [pin_span $::liberty $port]
+  if {![llength $span]} {
     utl::error FLW 92 "$::lib_file has no pin $port"
   }
-  set body [string range $::liberty $start [group_end $::liberty $start]]
   set arcs {}
-  set position 0
-  while {[set position [string first "timing()" $body $position]] >= 0} {
-    set end [group_end $body $position]
-    set timing [string range $body $position $end]
-    set position $end
+  foreach timing_span [timing_spans $::liberty {*}$span] {
+    set timing [string range $::liberty {*}$timing_span]
     if {![regexp {related_pin\s*:\s*"([^"]+)"} $timing -> related] ||
         ![regexp {timing_type\s*:\s*(\w+)} $timing -> type]} {
       utl::error FLW 93 "A timing group of $port in $::lib_file has no related pin or type"
@@ -128,13 +131,13 @@ proc worst_end {delay arguments} {
 # Constraints at an input against the clock port: setup = T - port arrival - slack, hold = port arrival - slack
 proc input_figures {port edge} {
   set setup_end [worst_end max [list -${edge}_from [get_ports $port]]]
-  set period [get_property [get_property $setup_end endpoint_clock] period]
+  set clock [get_property $setup_end endpoint_clock]
   set arrival [get_property [lindex [get_property $setup_end points] 0] arrival]
-  set setup [expr {$period - $arrival - [get_property $setup_end slack]}]
+  set setup [expr {[get_property $clock period] - $arrival - [get_property $setup_end slack]}]
   set hold_end [worst_end min [list -${edge}_from [get_ports $port]]]
   set arrival [get_property [lindex [get_property $hold_end points] 0] arrival]
   set hold [expr {$arrival - [get_property $hold_end slack]}]
-  return [list $setup $hold]
+  return [list [get_name $clock] $setup $hold]
 }
 
 # Clock to output, latest and earliest
@@ -150,22 +153,41 @@ proc output_figures {port edge} {
 # Comparison
 set lines {}
 lappend lines "Liberty view $lib_file against STA of $odb_file with $spef_file at $corner, in ps"
+lappend lines "Model with the top level's margins: uncertainty $top_uncertainty, derates $top_derate"
 lappend lines ""
-set format "%-20s  %-5s  %-14s  %9s  %9s  %9s"
-lappend lines [format $format port edge figure model STA difference]
+set format "%-20s  %-5s  %-6s  %9s  %9s  %9s  %9s  %s"
+lappend lines [format $format port edge figure model STA difference tolerance ""]
 lappend lines [string repeat - [string length [lindex $lines end]]]
 set largest 0.0
+set outside {}
+set unlisted 0
 proc row {port edge figure model sta} {
   set difference [expr {$model - $sta}]
+  set limit [tolerance $sta]
   set ::largest [expr {max($::largest, abs($difference))}]
-  lappend ::lines [format $::format $port $edge $figure [format %.1f $model] [format %.1f $sta] [format %+.1f $difference]]
+  set mark ""
+  if {abs($difference) > $limit} {
+    set key "$::corner $port $edge $figure"
+    if {[dict exists $::known $key]} {
+      set mark "outside, listed"
+      lappend ::outside [format "%-34s %+7.1f ps  %s" $key $difference [dict get $::known $key]]
+    } else {
+      set mark "OUTSIDE, NOT LISTED"
+      lappend ::outside [format "%-34s %+7.1f ps  not listed" $key $difference]
+      incr ::unlisted
+    }
+  }
+  lappend ::lines [format $::format $port $edge $figure [format %.1f $model] [format %.1f $sta] \
+    [format %+.1f $difference] [format %.1f $limit] $mark]
 }
 
 foreach port $inputs {
   foreach edge {rise fall} {
-    lassign [input_figures $port $edge] setup hold
-    row $port $edge setup [model_value $port setup_rising ${edge}_constraint 0] $setup
-    row $port $edge hold [model_value $port hold_rising ${edge}_constraint 0] $hold
+    lassign [input_figures $port $edge] clock setup hold
+    set model [expr {[model_value $port setup_rising ${edge}_constraint 0] + [dict get $top_uncertainty $clock setup]}]
+    row $port $edge setup $model $setup
+    set model [expr {[model_value $port hold_rising ${edge}_constraint 0] + [dict get $top_uncertainty $clock hold]}]
+    row $port $edge hold $model $hold
   }
 }
 foreach port $outputs {
@@ -173,13 +195,16 @@ foreach port $outputs {
   foreach edge {rise fall} {
     lassign [output_figures $port $edge] latest earliest
     set model [model_value $port rising_edge cell_$edge $load]
-    row $port $edge "clock to out" $model $latest
-    row $port $edge "  earliest" $model $earliest
+    row $port $edge late [expr {$model * [dict get $top_derate late]}] $latest
+    row $port $edge early [expr {$model * [dict get $top_derate early]}] $earliest
   }
 }
 lappend lines ""
-lappend lines "Outputs at their SDC loads; the model has one clock-to-output table, read for early and late"
+lappend lines "Outputs at their SDC loads. The model has one clock-to-output table, read for early and late."
 lappend lines [format "Largest difference: %.1f ps" $largest]
+lappend lines ""
+lappend lines "Outside the tolerance: [llength $outside], not listed in $known_file: $unlisted"
+lappend lines {*}$outside
 
 file mkdir [file dirname $report_file]
 set handle [open $report_file w]
@@ -188,3 +213,6 @@ foreach line $lines {
   puts $handle $line
 }
 close $handle
+if {$unlisted} {
+  utl::error FLW 98 "$unlisted arcs at $corner lie outside the tolerance and are not listed in $known_file"
+}

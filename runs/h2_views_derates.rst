@@ -1,0 +1,70 @@
+h2: margins in the hand-off model
+=================================
+
+r15's Liberty model was 80.4 ps optimistic at SS (``sched_hint_ready`` clock
+to output, 465.1 ps in the model against 545.4 ps in the block) and 56.8 ps
+at FF. ``write_timing_model`` sets the derates aside and leaves out the clock
+uncertainty, and its output tables leave out the wire between the last cell
+and the pin.
+
+The views now write every setup and hold value of an input as the block's
+own figure with the derates of the constraints and without uncertainty (310
+check arcs at each corner, the two resets kept as written). The top level
+adds the uncertainty of its clocks and derates the model's delays by 1.05
+late and 0.95 early (integration notes, section Margins on the model).
+``make compare-views`` applies the same margins to the model, reports each
+figure against a tolerance of 5 ps or 1%, and fails on a figure outside it
+that is not listed in ``scripts/compare_views_known.txt``.
+
+Placement now puts every port's last or first cell at its pin
+(``flow/port_cells.tcl``, sourced from the placement stage). In r15 the
+buffer of ``sched_hint_ready`` stood 127 um from its pin and that of
+``sched_req_ready`` 77 um.
+
+Views of r15, in ps, model less block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r15 model, SS
+     - h2 model, SS
+     - r15 model, FF
+     - h2 model, FF
+   * - setup and hold
+     - down to -80 (uncertainty and derates missing)
+     - -0.0 to +0.0
+     - down to -57
+     - -0.0 to +0.0
+   * - clock to output, late, ``cmp_*`` and ``dma_*``
+     - -31 to -8
+     - within 5 ps or 1%
+     - -18 to -7
+     - -2.4 to -0.6
+   * - clock to output, late, scheduler ready
+     - -80.4
+     - -57.1 to -10.8
+     - -57
+     - -29.1 to -7.2
+   * - largest difference
+     - 80.4
+     - 57.1
+     - 56.8
+     - 29.1
+
+The setup and hold figures agree by construction, since the view and the
+comparison take them from the same timing. The scheduler ready outputs and
+every early clock-to-output figure lie outside the tolerance (20 at SS, 14 at
+FF) and are listed with their causes. The early figures come from the model's
+single clock-to-output table.
+
+Not done
+--------
+
+The placement run from r15's floorplan (``make place``) had moved the 354
+port cells (8 ports got a buffer of their own) but had not finished by the
+time of this record, and the clock tree stage was not run. So the boundary
+net lengths, slews and tree-stage slack after the change are not measured.
+The scheduler outputs are therefore still listed as known. The comparison
+was not run again with the list in place, and the bad input of ``make
+compare-views-cases`` was not run.
