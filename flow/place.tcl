@@ -165,6 +165,7 @@ if {$stop_after eq "global"} {
 # Port cells at the pins, so the boundary nets are short and the slew at each pin is that of one cell
 # (the Liberty model does not reproduce a long wire between the last cell and the pin)
 source flow/port_cells.tcl
+estimate_parasitics -placement
 
 # Slew, capacitance and fanout, then legal placement. The margins cover the step from placement
 # estimates to extracted wires.
