@@ -261,7 +261,9 @@ the testbench run, CI check or model run that covers the case.
        from a lookup or prefetch in WB or WB2 (``cmp_age_from_wb``,
        ``cmp_age_from_wb2``, registered one-hot selects as before), so the
        second lookup takes them from the first one in WB2. An assertion
-       holds every age write to a lookup or a sweep.
+       holds every age write to a lookup or a sweep. The pin file is read
+       by every lookup and every release-only operation, and each of them
+       writes the pins it read back, so its read stays as it was.
      - ``limits``, ``random`` (with the WB2 age select tied to 0 on a copy
        of the RTL, ``limits`` failed with 5 mismatches and ``random`` with a
        wrong victim)
