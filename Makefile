@@ -63,7 +63,7 @@ $(OUT)/floorplan.odb: $(OUT)/synth.v flow/floorplan.tcl flow/pins.tcl flow/platf
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log | grep '^floorplan:\|ERROR'
 
-$(OUT)/place.odb: $(OUT)/floorplan.odb flow/place.tcl flow/port_cells.tcl flow/scan_stitch.tcl flow/scan_order.tcl flow/pins.tcl $(FLOW_SDC) constraints/apc_common.sdc
+$(OUT)/place.odb: $(OUT)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_order.tcl flow/pins.tcl $(FLOW_SDC) constraints/apc_common.sdc
 	@mkdir -p $(LOGS)
 	SDC=$(FLOW_SDC) $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/place.log | grep '^place:\|ERROR'
 
@@ -108,7 +108,7 @@ $(OUT)/apc_%.lib: $(OUT)/final.odb flow/views.tcl $(SDC_FILES)
 $(OUT)/apc_%.sdc: $(OUT)/final.odb flow/views.tcl constraints/apc_%.sdc constraints/apc_common.sdc flow/stage.tcl
 	MODE=$* $(OPENROAD) flow/views.tcl > $(LOGS)/views_$*_sdc.log 2>&1 || (tail -20 $(LOGS)/views_$*_sdc.log; exit 1)
 
-$(OUT)/global_place.odb: $(OUT)/floorplan.odb flow/place.tcl flow/port_cells.tcl flow/scan_stitch.tcl flow/scan_order.tcl flow/pins.tcl $(FLOW_SDC) constraints/apc_common.sdc
+$(OUT)/global_place.odb: $(OUT)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_order.tcl flow/pins.tcl $(FLOW_SDC) constraints/apc_common.sdc
 	@mkdir -p $(LOGS)
 	SDC=$(FLOW_SDC) PLACE_STOP=global $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/global_place.log | grep '^place:\|ERROR\|^tns\|^wns'
 
@@ -247,3 +247,35 @@ worst-paths: $(OUT)/final.odb
 # Layout picture of the final database for the README
 picture: $(OUT)/final.odb
 	klayout -zz -r scripts/layout_picture.py -rd layout=$(OUT)/final.def -rd out=doc/img/apc_final.png
+
+# Power estimate
+# Activity of the whole workload run on the synthesized netlist, then power at the typical corner on
+# the database of one stage (STAGE=place, cts or final, the last with the extracted SPEF)
+.PHONY: power-activity power-estimate power-cases
+
+STAGE ?= place
+POWER_WORK := build/power/activity
+POWER_SAIF := $(POWER_WORK)/workload_run.saif
+power_estimate = ODB=$(1) SAIF=$(2) REPORT=$(3).txt $(4) $(OPENROAD) scripts/power_estimate.tcl
+
+power-activity: $(POWER_SAIF)
+
+$(POWER_SAIF): $(OUT)/synth.v scripts/power_activity.sh scripts/saif_pins.py scripts/power_tb.sv $(wildcard tb/*.sv tb/*.svh tb/models/*.sv)
+	scripts/power_activity.sh $(OUT)/synth.v $(POWER_WORK) run
+
+# The database is not rebuilt from here, so an estimate never starts the flow.
+power-estimate: $(POWER_SAIF)
+	@test -f $(OUT)/$(STAGE).odb || (echo "power-estimate: no $(OUT)/$(STAGE).odb"; exit 1)
+	@mkdir -p $(LOGS) $(OUT)/reports
+	$(call power_estimate,$(OUT)/$(STAGE).odb,$(POWER_SAIF),$(OUT)/reports/power_estimate_$(STAGE),$(if $(filter final,$(STAGE)),SPEF=$(OUT)/final.spef)) \
+	  > $(LOGS)/power_estimate_$(STAGE).log 2>&1 || (grep '^power_estimate:' $(LOGS)/power_estimate_$(STAGE).log; exit 1)
+	@grep '^power_estimate:' $(OUT)/reports/power_estimate_$(STAGE).txt
+
+# The bad inputs of the estimate: a testbench dump of the ports only, the workload's dump without the
+# SRAM clock pins, and a SPEF that is not there
+power-cases: $(POWER_SAIF)
+	@mkdir -p $(CASES)/power_estimate
+	python3 tests/cases/power_estimate/make_cases.py $(POWER_SAIF) $(CASES)/power_estimate
+	$(call expect_failure,$(call power_estimate,$(PLACED),tests/cases/power_estimate/ports_only.saif,$(CASES)/power_estimate/ports_only),$(CASES)/power_estimate/ports_only,is a scope of)
+	$(call expect_failure,$(call power_estimate,$(PLACED),$(CASES)/power_estimate/no_sram_clocks.saif,$(CASES)/power_estimate/no_sram_clocks),$(CASES)/power_estimate/no_sram_clocks,SRAM clock pins without activity)
+	$(call expect_failure,$(call power_estimate,$(PLACED),$(POWER_SAIF),$(CASES)/power_estimate/missing_spef,SPEF=$(CASES)/power_estimate/missing.spef),$(CASES)/power_estimate/missing_spef,cannot read)
