@@ -414,10 +414,12 @@ the one nearest the mean clock arrival, so the SDC reads only against
 and hold constraints and clock-to-output delays at its pins, counted from
 the clock pin.
 
-The output cell of every port, and the input buffer of every input, is
-placed at its pin, so the wire between the model's pin and the last cell is
-a few microns long. The model's clock-to-output tables are built from that
-cell's own load table, and they do not hold a long wire behind the pin.
+The model's clock-to-output tables are built from the last cell's own load
+table, so they leave out any wire between that cell and the pin. Port
+registers stand within a few microns of their pins, but the scheduler ready
+outputs end on a gate with the synchronized reset, which in r15 stood 77 and
+127 um from ``sched_req_ready`` and ``sched_hint_ready``. Their figures are
+listed outside the tolerance below, with that cause.
 
 Margins on the model
 --------------------

@@ -16,10 +16,14 @@ late and 0.95 early (integration notes, section Margins on the model).
 figure against a tolerance of 5 ps or 1%, and fails on a figure outside it
 that is not listed in ``scripts/compare_views_known.txt``.
 
-Placement now puts every port's last or first cell at its pin
-(``flow/port_cells.tcl``, sourced from the placement stage). In r15 the
-buffer of ``sched_hint_ready`` stood 127 um from its pin and that of
-``sched_req_ready`` 77 um.
+In r15 the buffer of ``sched_hint_ready`` stood 127 um from its pin and
+that of ``sched_req_ready`` 77 um. A placement step that moved every port's
+last or first cell to its pin after global placement (354 cells, 10 ports
+given a buffer of their own) was tried in run r18. At the tree stage it left
+204 clock leaves over the slew target, 166 of them in the ingress queue,
+against 23 without it, and the stage ended at -30.9 ps setup (total
+-1,307.5 ps) with 2,670 hold buffers. r18 was stopped at global routing and
+the step taken out again (record r18).
 
 Views of r15, in ps, model less block:
 
@@ -58,13 +62,17 @@ every early clock-to-output figure lie outside the tolerance (20 at SS, 14 at
 FF) and are listed with their causes. The early figures come from the model's
 single clock-to-output table.
 
-Not done
---------
+Bad input and what was not run
+------------------------------
 
-The placement run from r15's floorplan (``make place``) had moved the 354
-port cells (8 ports got a buffer of their own) but had not finished by the
-time of this record, and the clock tree stage was not run. So the boundary
-net lengths, slews and tree-stage slack after the change are not measured.
-The scheduler outputs are therefore still listed as known. The comparison
-was not run again with the list in place, and the bad input of ``make
-compare-views-cases`` was not run.
+``make compare-views`` on r15's database with the list in place passes at SS
+and FF (20 and 14 figures outside the tolerance, all listed). ``make
+compare-views-cases`` lowers the rise setup of ``sched_req_valid`` by 20 ps
+in a copy of the SS model, and the comparison fails on it::
+
+   SS sched_req_valid rise setup        -20.0 ps  not listed
+   [ERROR FLW-0098] 1 arcs at SS lie outside the tolerance and are not listed in scripts/compare_views_known.txt
+
+The setup and hold figures agree by construction, so the comparison shows
+only that the rewriting of the check arcs works. No top level has read the
+new views.

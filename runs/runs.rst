@@ -301,6 +301,17 @@ global routing and DRC from detailed routing.
      - not run
      - 50,669
      - 54.8%
+   * - r18
+     - 15cedf9, ``make signoff RECORD=1`` with port cells at their pins,
+       stopped at global routing
+     - cts
+     - -30.9
+     - -1.3
+     - +8.7
+     - not run
+     - not run
+     - 52,366
+     - 55.7%
 
 Records: ``p1_p2_prefetch_loop.rst``, ``p3_loops_cut.rst``,
 ``c1_first_tree.rst``, ``c2_c3_tree_and_chains.rst``, ``r4_first_route.rst``,
@@ -310,4 +321,4 @@ Records: ``p1_p2_prefetch_loop.rst``, ``p3_loops_cut.rst``,
 ``e8_clock_eco.rst``, ``c11_clock_root_chain_ends.rst``,
 ``e12_eco_rounds.rst``, ``r15_run_of_record.rst``,
 ``s16_flow_sta_against_signoff.rst``, ``c17_clock_pin_by_query.rst``,
-``h2_views_derates.rst``.
+``h2_views_derates.rst``, ``pw1_power_estimate.rst``, ``r18_port_cells.rst``.
