@@ -214,6 +214,14 @@ proc split_clock_net {net serial} {
 # took 110 ps and hold failed by 39 ps. Leaves still over the target on extracted wires are split by the ECO.
 set clock_slew_target 50
 set split_nets 0
+
+# A leaf whose buffer already sees a slow input is slow because of the net above it, and each split
+# adds a buffer to that net. In r18 and r19 this ran away below the ingress queue's clock gates: four
+# passes left 21 buffers on each gated subtree's first net, most of them driving a single flop, and the
+# tree stage ended at -30.9 ps. Only leaves of four flops or more whose buffer input is within 35 ps
+# are split here, and the ECO splits what is still slow on extracted wires.
+set split_min_flops 4
+set split_max_input_slew 35
 for {set pass 0} {$pass < 4} {incr pass} {
   set slow_nets {}
   foreach net [$block getNets] {
@@ -222,6 +230,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
     }
     set worst 0
     set flops 0
+    set input_slew 0
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
         set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
@@ -229,9 +238,12 @@ for {set pass 0} {$pass < 4} {incr pass} {
         if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
           incr flops
         }
+      } elseif {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
+        set input [get_pins [[$iterm getInst] getName]/A]
+        set input_slew [expr {max([get_property $input slew_max_rise], [get_property $input slew_max_fall])}]
       }
     }
-    if {$flops && $worst > $clock_slew_target} {
+    if {$flops >= $split_min_flops && $worst > $clock_slew_target && $input_slew <= $split_max_input_slew} {
       lappend slow_nets $net
     }
   }
