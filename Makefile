@@ -63,7 +63,7 @@ $(OUT)/floorplan.odb: $(OUT)/synth.v flow/floorplan.tcl flow/pins.tcl flow/platf
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log | grep '^floorplan:\|ERROR'
 
-$(OUT)/place.odb: $(OUT)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_order.tcl flow/pins.tcl $(FLOW_SDC) constraints/apc_common.sdc
+$(OUT)/place.odb: $(OUT)/floorplan.odb flow/place.tcl flow/port_cells.tcl flow/scan_stitch.tcl flow/scan_order.tcl flow/pins.tcl $(FLOW_SDC) constraints/apc_common.sdc
 	@mkdir -p $(LOGS)
 	SDC=$(FLOW_SDC) $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/place.log | grep '^place:\|ERROR'
 
@@ -108,7 +108,7 @@ $(OUT)/apc_%.lib: $(OUT)/final.odb flow/views.tcl $(SDC_FILES)
 $(OUT)/apc_%.sdc: $(OUT)/final.odb flow/views.tcl constraints/apc_%.sdc constraints/apc_common.sdc flow/stage.tcl
 	MODE=$* $(OPENROAD) flow/views.tcl > $(LOGS)/views_$*_sdc.log 2>&1 || (tail -20 $(LOGS)/views_$*_sdc.log; exit 1)
 
-$(OUT)/global_place.odb: $(OUT)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_order.tcl flow/pins.tcl $(FLOW_SDC) constraints/apc_common.sdc
+$(OUT)/global_place.odb: $(OUT)/floorplan.odb flow/place.tcl flow/port_cells.tcl flow/scan_stitch.tcl flow/scan_order.tcl flow/pins.tcl $(FLOW_SDC) constraints/apc_common.sdc
 	@mkdir -p $(LOGS)
 	SDC=$(FLOW_SDC) PLACE_STOP=global $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/global_place.log | grep '^place:\|ERROR\|^tns\|^wns'
 

@@ -162,10 +162,16 @@ if {$stop_after eq "global"} {
   exit
 }
 
+# Port cells at the pins, so the boundary nets are short and the slew at each pin is that of one cell
+# (the Liberty model does not reproduce a long wire between the last cell and the pin)
+source flow/port_cells.tcl
+estimate_parasitics -placement
+
 # Slew, capacitance and fanout, then legal placement. The margins cover the step from placement
 # estimates to extracted wires.
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
+puts [format "place: farthest port cell %.2f um from its pin after legal placement" [port_cell_distance $port_cells]]
 optimize_mirroring
 check_placement -verbose
 check_power_grid -net VDD -dont_require_terminals
