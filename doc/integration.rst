@@ -414,12 +414,13 @@ the one nearest the mean clock arrival, so the SDC reads only against
 and hold constraints and clock-to-output delays at its pins, counted from
 the clock pin.
 
-The model's clock-to-output tables are built from the last cell's own load
-table, so they leave out any wire between that cell and the pin. Port
-registers stand within a few microns of their pins, but the scheduler ready
-outputs end on a gate with the synchronized reset, which in r15 stood 77 and
-127 um from ``sched_req_ready`` and ``sched_hint_ready``. Their figures are
-listed outside the tolerance below, with that cause.
+The output cell of every port, and the first cell of every input, is placed
+at its pin, so the wire between the model's pin and that cell is a few
+microns long (at most 1.94 um in run r18). The model's clock-to-output
+tables are built from that cell's own load table, and they do not hold a
+long wire behind the pin. In r15, before this step, the scheduler ready
+outputs' last buffers stood 77 and 127 um from ``sched_req_ready`` and
+``sched_hint_ready``.
 
 Margins on the model
 --------------------

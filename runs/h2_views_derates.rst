@@ -17,13 +17,13 @@ figure against a tolerance of 5 ps or 1%, and fails on a figure outside it
 that is not listed in ``scripts/compare_views_known.txt``.
 
 In r15 the buffer of ``sched_hint_ready`` stood 127 um from its pin and
-that of ``sched_req_ready`` 77 um. A placement step that moved every port's
-last or first cell to its pin after global placement (354 cells, 10 ports
-given a buffer of their own) was tried in run r18. At the tree stage it left
-204 clock leaves over the slew target, 166 of them in the ingress queue,
-against 23 without it, and the stage ended at -30.9 ps setup (total
--1,307.5 ps) with 2,670 hold buffers. r18 was stopped at global routing and
-the step taken out again (record r18).
+that of ``sched_req_ready`` 77 um. Placement now moves every port's last or
+first cell to its pin after global placement (``flow/port_cells.tcl``): 354
+cells, with 10 ports given a buffer of their own so that the cell at the pin
+serves the port alone. After legal placement the farthest stands 1.94 um from
+its pin (r18). Runs r18 and r19, with and without the step, reached the same
+tree stage (record "r18 and r19: runaway slew splits at the tree stage"), so
+the step was kept.
 
 Views of r15, in ps, model less block:
 

@@ -302,8 +302,7 @@ global routing and DRC from detailed routing.
      - 50,669
      - 54.8%
    * - r18
-     - 15cedf9, ``make signoff RECORD=1`` with port cells at their pins,
-       stopped at global routing
+     - 15cedf9, ``make signoff RECORD=1``, stopped at global routing
      - cts
      - -30.9
      - -1.3
@@ -312,6 +311,17 @@ global routing and DRC from detailed routing.
      - not run
      - 52,366
      - 55.7%
+   * - r19
+     - 73a7d8e, ``make signoff RECORD=1`` without the port cells, stopped in
+       the tree stage's repair
+     - cts (before repair)
+     - -163.7
+     - -28.2
+     - -111.7
+     - not run
+     - not run
+     - not recorded
+     - not recorded
 
 Records: ``p1_p2_prefetch_loop.rst``, ``p3_loops_cut.rst``,
 ``c1_first_tree.rst``, ``c2_c3_tree_and_chains.rst``, ``r4_first_route.rst``,
@@ -321,4 +331,4 @@ Records: ``p1_p2_prefetch_loop.rst``, ``p3_loops_cut.rst``,
 ``e8_clock_eco.rst``, ``c11_clock_root_chain_ends.rst``,
 ``e12_eco_rounds.rst``, ``r15_run_of_record.rst``,
 ``s16_flow_sta_against_signoff.rst``, ``c17_clock_pin_by_query.rst``,
-``h2_views_derates.rst``, ``pw1_power_estimate.rst``, ``r18_port_cells.rst``.
+``h2_views_derates.rst``, ``pw1_power_estimate.rst``, ``r18_r19_tree_splits.rst``.
