@@ -60,6 +60,18 @@ input is within 35 ps at SS (commit d5ac1f6), so a leaf that is slow
 because of the net above it is left to the ECO, which splits on extracted
 wires once a round. The port cells went back in (commit d944686).
 
+The bounded rule was judged at the tree stage on r19's ``place.odb``
+(flow of d5ac1f6, ``flow/cts.tcl`` alone)::
+
+   cts: 72 clock nets split for slew in 3 passes
+   cts: on the tree, setup -180.3 ps (total -51889.6) at SS, hold -95.0 ps (total -7547.3) at FF
+   cts: worst setup slack at SS (ps)           1.1
+   cts: worst hold slack at FF (ps)            8.7
+   cts: hold buffers                           1962
+
+The power estimate (record pw1) read 41.53 mW on that database, against
+53.16 mW on r15's tree stage, whose signoff figure was 53.21 mW.
+
 .. list-table::
    :header-rows: 1
 
@@ -68,41 +80,49 @@ wires once a round. The port cells went back in (commit d944686).
      - first gated netlist
      - r18
      - r19
+     - bounded splits on r19's placement
    * - port cells at their pins
      - no
      - no
      - yes
+     - no
      - no
    * - leaves split for slew
      - 19
      - 23
      - 204
      - 204
+     - 72
    * - setup at SS before repair, ps (total)
      - -131.3 (-19,523.8)
      - -193.1 (-126,012.1)
      - -163.6 (-28,075.8)
      - -163.7 (-28,190.3)
+     - -180.3 (-51,889.6)
    * - setup at SS after repair, ps (total)
      - +0.7 (0.0)
      - -2.0 (-3.3)
      - -30.9 (-1,307.5)
      - not recorded
+     - +1.1 (0.0)
    * - hold at FF after repair, ps
      - +8.0
      - +4.2
      - +8.7
      - not recorded
+     - +8.7
    * - hold buffers
      - 1,801
      - 4,955
      - 2,670
      - not recorded
+     - 1,962
    * - standard cells
      - 50,665
      - 54,356
      - 52,366
      - not recorded
+     - 51,524
 
 The first gated netlist is the RTL of commit 6adb763 with the gate left at
 the wrapper's size, run to the tree stage from the working tree. There
