@@ -251,7 +251,7 @@ picture: $(OUT)/final.odb
 # Power estimate
 # Activity of the whole workload run on the synthesized netlist, then power at the typical corner on
 # the database of one stage (STAGE=place, cts or final, the last with the extracted SPEF)
-.PHONY: power-activity power-estimate power-cases
+.PHONY: power-activity power-estimate power-cases power-breakdown power-breakdown-case
 
 STAGE ?= place
 POWER_WORK := build/power/activity
@@ -279,3 +279,15 @@ power-cases: $(POWER_SAIF)
 	$(call expect_failure,$(call power_estimate,$(PLACED),tests/cases/power_estimate/ports_only.saif,$(CASES)/power_estimate/ports_only),$(CASES)/power_estimate/ports_only,is a scope of)
 	$(call expect_failure,$(call power_estimate,$(PLACED),$(CASES)/power_estimate/no_sram_clocks.saif,$(CASES)/power_estimate/no_sram_clocks),$(CASES)/power_estimate/no_sram_clocks,SRAM clock pins without activity)
 	$(call expect_failure,$(call power_estimate,$(PLACED),$(POWER_SAIF),$(CASES)/power_estimate/missing_spef,SPEF=$(CASES)/power_estimate/missing.spef),$(CASES)/power_estimate/missing_spef,cannot read)
+
+# Power of a signoff run by group, macro, kind of cell and unit, for the run records
+SIGNOFF_RUN ?= build/signoff/apc
+power-breakdown:
+	@mkdir -p $(OUT)/reports
+	python3 scripts/power_breakdown.py $(SIGNOFF_RUN) > $(OUT)/reports/power_breakdown.txt
+	@head -9 $(OUT)/reports/power_breakdown.txt
+
+# The bad input of the breakdown: a run folder without the workload's activity
+power-breakdown-case:
+	@mkdir -p $(CASES)/power_breakdown
+	$(call expect_failure,python3 scripts/power_breakdown.py tests/cases/power_breakdown/no_activity,$(CASES)/power_breakdown/no_activity,missing)

@@ -210,14 +210,11 @@ Bad inputs
 
 ``make power-cases`` runs the estimate on a SAIF of the ports only, on the
 workload's SAIF without the SRAM clock entries, and with a SPEF that is not
-there. Each must fail with its own message, and on r15's ``place.odb`` each
-did::
+there. Each must fail with its own message. On the gated netlist's
+``place.odb``, with the share taken over the simulated cells, each did::
 
    make_cases: no_sram_clocks.saif without 12 clock nets
-   ports_only.log:power_estimate: FAIL only 1.2% of cell pins annotated, 90% needed
-
-With the share over the simulated cells, the ports-only SAIF holds no cell
-scope, and the estimate fails with ``no cell of ... is a scope of ...``.
+   ports_only.log:power_estimate: FAIL no cell of build/apc/place.odb is a scope of tests/cases/power_estimate/ports_only.saif
    no_sram_clocks.log:power_estimate: FAIL SRAM clock pins without activity: u_directory.g_tag[0].u_tag.u_macro/clk, ...
    missing_spef.log:power_estimate: FAIL cannot read build/cases/power_estimate/missing.spef
 
