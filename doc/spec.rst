@@ -648,9 +648,11 @@ was 49 ps longer (376.6 against 327.4 ps at the tree stage).
 
 The builder sizes leaves by sink count and diameter, not by slew. Sign-off
 holds every register clock pin to 60 ps of slew at TT on extracted wires. After
-the tree is built, every register leaf whose slowest clock pin is over 50 ps
-at SS on placement estimates is split in two along its longer side, with a
-buffer at the centre of each half. Nets above the leaves are left as built,
+the tree is built, every register leaf of four flops or more whose slowest
+clock pin is over 50 ps at SS on placement estimates, and whose buffer sees
+an input edge within 35 ps, is split in two along its longer side, with a
+buffer at the centre of each half. Without the input bound the splits ran
+away below the ingress queue's clock gates (runs r18 and r19). Nets above the leaves are left as built,
 because splitting them moves the clock gates away from the arrival that the
 builder balanced. The estimates read every clock wire at M5's resistance, but
 leaves of the prefetch slots were routed mostly on lower layers, and in r7

@@ -113,16 +113,17 @@ Clock-gated SRAMs
 -----------------
 
 The same estimate ran on the netlist in which every SRAM clock pin is driven
-by a clock gate (its ``synth.v``, ``place.odb`` and ``cts.odb``, simulated with
-the testbench of that commit; workload passed, 1,013 s). The gated clock nets
-are not clock networks for OpenSTA, so their power comes from the SAIF.
+by a clock gate, with the SAIF of that netlist (``make power-activity`` on
+its ``synth.v``, workload passed), on the placement and the tree stage of
+run r20. The gated clock nets are not clock networks for OpenSTA, so their
+power comes from the SAIF.
 
 .. list-table::
    :header-rows: 1
 
    * - Group (mW)
-     - place
-     - cts
+     - r20 place
+     - r20 cts
      - r15 cts
    * - macro
      - 30.65
@@ -130,24 +131,24 @@ are not clock networks for OpenSTA, so their power comes from the SAIF.
      - 42.23
    * - clock
      - 0.21
-     - 3.25
+     - 3.32
      - 3.26
    * - sequential
      - 2.99
-     - 2.96
+     - 2.97
      - 3.00
    * - combinational
-     - 4.53
-     - 4.80
+     - 4.52
+     - 4.62
      - 4.66
    * - total
-     - 38.38
-     - 41.66
+     - 38.37
+     - 41.55
      - 53.16
-   * - pins annotated
-     - 87.5%
-     - 82.6%
-     - 85.5%
+   * - pins of simulated cells annotated
+     - 90.7%
+     - 90.7%
+     - 90.7%
 
 Toggles per ``clk`` cycle at each SRAM clock pin (2.00 is a free clock) and
 the enable's share of time at 1, from the SAIF:

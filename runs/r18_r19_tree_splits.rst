@@ -72,6 +72,16 @@ The bounded rule was judged at the tree stage on r19's ``place.odb``
 The power estimate (record pw1) read 41.53 mW on that database, against
 53.16 mW on r15's tree stage, whose signoff figure was 53.21 mW.
 
+The flop bound leaves a slow net with fewer than four flops alone. In r20
+that was ``clknet_4_1__leaf_clk_regs``, a 68 um trunk net that drives seven
+leaf buffers and one flop, at 111 ps of slew at SS on placement estimates.
+Run r21 tried the bound on two loads instead of four flops, with the same
+input bound, and its tree stage repeated r18's to the last digit (204 nets
+split in 4 passes, -30.9 ps after repair), so the input bound alone does not
+stop the runaway. r21 was stopped after its tree stage, and the flop bound
+stays. The trunk net is left to the ECO, which splits every net with a flop
+over 50 ps on extracted wires.
+
 .. list-table::
    :header-rows: 1
 

@@ -322,6 +322,28 @@ global routing and DRC from detailed routing.
      - not run
      - not recorded
      - not recorded
+   * - r20
+     - d944686, ``make signoff RECORD=1``, stopped in the ECO's second round
+       (RSZ-0074)
+     - ECO round 1, routed
+     - -21.0
+     - -0.4
+     - -0.8
+     - 0
+     - 1
+     - 53,018
+     - not recorded
+   * - r21
+     - d5ac1f6 with the split bound on two loads in place of four flops,
+       ``make signoff RECORD=1``, stopped after the tree stage
+     - cts
+     - -30.9
+     - -1.3
+     - +8.7
+     - not run
+     - not run
+     - 52,366
+     - 55.7%
 
 Records: ``p1_p2_prefetch_loop.rst``, ``p3_loops_cut.rst``,
 ``c1_first_tree.rst``, ``c2_c3_tree_and_chains.rst``, ``r4_first_route.rst``,
@@ -331,4 +353,5 @@ Records: ``p1_p2_prefetch_loop.rst``, ``p3_loops_cut.rst``,
 ``e8_clock_eco.rst``, ``c11_clock_root_chain_ends.rst``,
 ``e12_eco_rounds.rst``, ``r15_run_of_record.rst``,
 ``s16_flow_sta_against_signoff.rst``, ``c17_clock_pin_by_query.rst``,
-``h2_views_derates.rst``, ``pw1_power_estimate.rst``, ``r18_r19_tree_splits.rst``.
+``h2_views_derates.rst``, ``pw1_power_estimate.rst``, ``r18_r19_tree_splits.rst``,
+``r20_gated_srams.rst``.
