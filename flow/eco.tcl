@@ -104,7 +104,7 @@ set pins_before [net_pins $block]
 set existing {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend existing $inst
+    lappend existing $inst [[$inst getMaster] getName]
   }
 }
 set cells_before [llength [$block getInsts]]
@@ -122,11 +122,17 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -skip_pin_swap
 # Routing took 4.7 ps of the repaired hold slack in e12, so hold is repaired to 8 ps
 repair_timing -hold -hold_margin 8
-foreach inst $existing {
-  $inst setPlacementStatus LOCKED
+# A cell that repair sized up must be free to move, or it overlaps its neighbours: in r20 two did, and
+# the round's routing left a short on M1.
+set locked {}
+foreach {inst master} $existing {
+  if {[[$inst getMaster] getName] eq $master} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
 }
 detailed_placement
-foreach inst $existing {
+foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added"

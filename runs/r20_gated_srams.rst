@@ -94,7 +94,12 @@ Two faults of the ECO showed in this run and were not fixed here.
   round's database ``check_placement`` finds two such cells overlapping
   their neighbours (``place6502`` resized to ``BUFx4f`` over ``_49548_``,
   ``place8037`` to ``BUFx12f`` over ``hold8506``), which is the likely cause
-  of the M1 short left by the round's routing.
+  of the M1 short left by the round's routing. The ECO now locks only the
+  cells whose master the repair left as it was (commit after this record's
+  first version). Run again on a copy of r20's ``route.odb``, its first round
+  repaired to the same +5.3 / +8.0 ps and routed with 0 violations, and read
+  -21.0 ps setup and -0.8 ps hold after extraction. Its second round then
+  stopped with the same RSZ-0074 on the same net.
 - The second round's repair stopped with RSZ-0074 on a net whose saved
   global route reaches 1 of its 5 pins. Routing every net globally again at
   the start of that round (``global_route -allow_congestion`` before
