@@ -39,6 +39,12 @@ source $kit_dir/setRC_m7.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 set_dont_use $dont_use_cells
+# Every net gets a placement estimate first, so that the nets that repair adds or changes are timed with
+# wires: without it the repair read them with none (EST-0027), and r20's first round, repaired to
+# +5.3 ps setup, routed to -21.0 ps, a hold buffer having been put on a setup path. With it the same
+# round repaired to +6.1 ps and routed to -1.6 ps (e21). The extracted parasitics, read again after it,
+# stand for every net that repair leaves alone.
+estimate_parasitics -placement
 read_spef -corner ss $eco_spef
 read_spef -corner ff $eco_spef
 
@@ -118,8 +124,12 @@ if {[llength $slow_leaves] || [llength $early_registers]} {
   puts "eco: $split clock leaves split, $delays clock buffers ahead of port registers"
 }
 repair_design -slew_margin 10 -cap_margin 10
-# Each round's routing took 4.9 to 5.3 ps from the repaired setup slack (e8), hence the setup margin
-repair_timing -setup -setup_margin 5 -skip_pin_swap
+# Each round's routing took 4.9 to 5.3 ps from the repaired setup slack (e8), hence the setup margin.
+# Setup is mended by sizing, threshold swaps and cloning only. Buffer removal and rebuffering build
+# their trees from the global routes, and on r20's first-round result that stopped on a net whose
+# route tree reached 1 of its 5 loads (RSZ-0074); without those two moves the same round repaired
+# -21.0 to +5.8 ps with 13 resized cells (e21).
+repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffering -skip_buffer_removal
 # Routing took 4.7 ps of the repaired hold slack in e12, so hold is repaired to 8 ps
 repair_timing -hold -hold_margin 8
 # A cell that repair sized up must be free to move, or it overlaps its neighbours: in r20 two did, and
