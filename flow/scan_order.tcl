@@ -24,8 +24,10 @@ proc serpentine_order {flops} {
   return $order
 }
 
-# A chain never ends on a synchronizer stage, where shift data would arrive with the crossing's timing
+# A chain never ends on a synchronizer stage, where shift data would arrive with the crossing's timing.
+# The database escapes the brackets of a name (stage\[0\]_reg); without taking the backslashes out, the
+# pattern missed every indexed stage, and in r15 and r20 chain 9 ended on u_core_reset.stage[0].
 proc is_synchronizer {inst} {
-  return [regexp {(^|\.)(first_stage|stage)(\[\d+\])?(_reg)?(\[\d+\])?$} [$inst getName]]
+  return [regexp {(^|\.)(first_stage|stage)(\[\d+\])?(_reg)?(\[\d+\])?$} [string map {\\ {}} [$inst getName]]]
 }
 

@@ -339,7 +339,8 @@ foreach bterm [lsort -dictionary [lmap term [$block getBTerms] { expr {[string m
   if {[llength $flops] > 700} {
     fail "chain $chain holds [llength $flops] flops"
   }
-  if {[regexp {(^|\.)(first_stage|stage)(\[\d+\])?(_reg)?(\[\d+\])?$} [[lindex $flops end] getName]]} {
+  # The database escapes the brackets of a name, so the backslashes come out before the match
+  if {[regexp {(^|\.)(first_stage|stage)(\[\d+\])?(_reg)?(\[\d+\])?$} [string map {\\ {}} [[lindex $flops end] getName]]]} {
     fail "chain $chain ends on the synchronizer stage [[lindex $flops end] getName]"
   }
   foreach flop $flops {
