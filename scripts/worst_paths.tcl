@@ -1,5 +1,6 @@
 # Worst setup paths at SS or worst hold paths at FF (env CORNER) of a routed database (env ODB) with
-# its SPEF (env SPEF), with where their ends lie, for the run records. One corner a session.
+# its SPEF (env SPEF), with where their ends lie and the SRAM clock gates they pass, and the enable
+# slack and clock arrivals of each SRAM clock gate, for the run records. One corner a session.
 source flow/platform.tcl
 set_thread_count 4
 
@@ -55,23 +56,79 @@ report_checks -path_delay $delay -group_path_count $count -endpoint_path_count 1
 set report [sta::redirect_string_end]
 puts "worst_paths: $corner, [expr {$delay eq "max" ? "setup" : "hold"}], the $count worst endpoints"
 set paths {}
+set clock_pins {}
 foreach line [split $report "\n"] {
   if {[regexp {^Startpoint: (\S+)} $line -> start]} {
+    set clock_pins {}
     continue
   }
   if {[regexp {^Endpoint: (\S+)} $line -> end]} {
     continue
   }
+  # SRAM clock pins on the path's launch or capture side
+  if {[regexp {\s[v^]\s(\S+/(clk|rclk|wclk))\s} $line -> pin]} {
+    lappend clock_pins $pin
+  }
   if {[regexp {^\s+(-?[0-9.]+)\s+slack} $line -> slack]} {
-    lappend paths [list $slack $start $end]
+    lappend paths [list $slack $start $end $clock_pins]
   }
 }
 if {[llength $paths] == 0} {
   error "worst_paths: no path read from the report"
 }
 
-# Worst of every group together
+# SRAM clock gates: each clock gate whose gated clock reaches a macro pin, with its enable's slack
+# (setup at SS, hold at FF), the clock's arrival at the gate and at the macro pin, and the difference,
+# which is what the gate adds to the macro's clock
+set gates {}
+set gate_delay {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gclk [[$inst findITerm GCLK] getNet]
+  if {$gclk eq "NULL"} {
+    continue
+  }
+  foreach iterm [$gclk getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend gates [list [$inst getName] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+}
+if {[llength $gates] == 0} {
+  error "worst_paths: no clock gate drives an SRAM clock pin"
+}
+set check [expr {$delay eq "max" ? "setup" : "hold"}]
+puts "worst_paths: $corner, [llength $gates] SRAM clock gates, $check slack of the enable, clock arrival at the gate and at the SRAM pin"
+set worst_enable ""
+foreach entry [lsort -index 0 $gates] {
+  lassign $entry gate macro_pin
+  set gate [string map {\\ {}} $gate]
+  set macro_pin [string map {\\ {}} $macro_pin]
+  set slack [get_property [get_pins $gate/ENA] slack_$delay]
+  set at_gate [get_property [get_pins $gate/CLK] arrival_${delay}_rise]
+  set at_macro [get_property [get_pins $macro_pin] arrival_${delay}_rise]
+  dict set gate_delay $macro_pin [expr {$at_macro - $at_gate}]
+  if {$worst_enable eq "" || $slack < [lindex $worst_enable 0]} {
+    set worst_enable [list $slack $gate]
+  }
+  puts [format "worst_paths: gate %8.1f ps  %-45s clock %6.1f ps at the gate, %6.1f ps at %s (+%.1f)" \
+    $slack $gate $at_gate $at_macro $macro_pin [expr {$at_macro - $at_gate}]]
+}
+puts [format "worst_paths: worst SRAM gate enable %.1f ps (%s)" {*}$worst_enable]
+
+# Worst of every group together, with the SRAM clock gates each path passes: a gate on the launch side
+# makes the path later by its delay, one on the capture side gives it that much more time
 foreach path [lrange [lsort -real -index 0 $paths] 0 [expr {$count - 1}]] {
-  lassign $path slack start end
-  puts [format "worst_paths: %8.1f ps  %s -> %s" $slack [place_of $start] [place_of $end]]
+  lassign $path slack start end pins
+  set through {}
+  foreach pin [lsort -unique $pins] {
+    set key [string map {\\ {}} $pin]
+    if {[dict exists $gate_delay $key]} {
+      lappend through [format "%s behind its gate (+%.1f ps)" $key [dict get $gate_delay $key]]
+    }
+  }
+  puts [format "worst_paths: %8.1f ps  %s -> %s%s" $slack [place_of $start] [place_of $end] \
+    [expr {[llength $through] ? ", [join $through {, }]" : ", no SRAM clock gate"}]]
 }
