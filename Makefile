@@ -181,6 +181,22 @@ compare-views-cases: $(OUT)/apc_ss.lib
 	python3 tests/cases/compare_views/shift_setup.py $(OUT)/apc_ss.lib $(CASES)/compare_views/shift_setup.lib
 	$(call expect_failure,CORNER=SS SDC=$(FLOW_SDC) LIB=$(CASES)/compare_views/shift_setup.lib REPORT=$(CASES)/compare_views/shift_setup.txt $(OPENROAD) scripts/compare_views.tcl,$(CASES)/compare_views/shift_setup,not listed)
 
+.PHONY: pin-table pin-table-case
+
+# Pin table of the integration notes from the LEF abstract, ready to paste
+pin-table:
+	@mkdir -p $(OUT)/reports
+	python3 scripts/pin_table.py $(LEF) --out $(OUT)/reports/pin_table.rst
+
+# The bad inputs of the pin table: copies of the abstract with a pin off the edges, a pin that no row
+# takes and a group split over two edges
+pin-table-case:
+	@mkdir -p $(CASES)/pin_table
+	python3 tests/cases/pin_table/make_cases.py $(LEF) $(CASES)/pin_table
+	$(call expect_failure,python3 scripts/pin_table.py $(CASES)/pin_table/off_edge.lef,$(CASES)/pin_table/off_edge,on no edge)
+	$(call expect_failure,python3 scripts/pin_table.py $(CASES)/pin_table/unknown_pin.lef,$(CASES)/pin_table/unknown_pin,no row takes)
+	$(call expect_failure,python3 scripts/pin_table.py $(CASES)/pin_table/split_group.lef,$(CASES)/pin_table/split_group,split over)
+
 # The project's own checks on the final layout: floorplan and scan targets, four-state start, scan
 # shift, track account, cell mix and the LEF abstract. Each runs and the target fails if any failed.
 own-checks: $(OUT)/final.odb
