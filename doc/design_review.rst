@@ -277,6 +277,19 @@ the testbench run, CI check or model run that covers the case.
      - The enable paths are timed by ``signoff`` as clock-gating checks at SS
        in both modes, and the run record gives their worst slack.
      - ``signoff`` timing
+   * - R4-4
+     - Scan chain 9 ended on ``u_core_reset.stage[0]``, the first stage of
+       the core reset synchronizer, so that stage fed ``scan_out[9]`` as well
+       as its second stage. The flow meant to keep chain ends off every
+       synchronizer stage, but its name pattern did not allow for the
+       escaped brackets in the database's instance names and missed every
+       indexed stage. The floorplan check used the same pattern. ``signoff``
+       crossings failed it on a trial layout of the gated design.
+     - medium
+     - The pattern now takes the backslashes out of the name, in the stitch
+       after placement, the reorder after the tree and the floorplan check.
+     - ``signoff`` crossings; the floorplan check, with a bad input that
+       moves the stage to the end of its chain
 
 Surviving mutants
 -----------------

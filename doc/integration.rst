@@ -20,8 +20,9 @@ scheduler ports abut the west neighbour, so their wires are short. The
 compute ports cross a routing channel to the east, so they are budgeted with
 10 fF of load against 4 fF on the west. Every signal pin is 0.024 um wide at a pitch of
 0.096 um, on M4 on the west and east edges and on M5 on the north and south
-edges. The figures below are for a copy in R0, from the final layout of run
-r15, and give the low edge of each pin shape. The floorplan places ``clk`` on
+edges. The figures below are for a copy in R0, from the LEF abstract of run
+r22, and give the low edge of each pin shape (``make pin-table`` writes the
+table from the abstract). The floorplan places ``clk`` on
 the M5 track nearest the centre line of the channel between the two tag
 columns, and ``rst_n`` 0.48 um east of it. The pin placer puts the others
 beside the cells that use them.
@@ -36,7 +37,7 @@ beside the cells that use them.
    * - ``sched_hint_*`` (50)
      - west
      - M4
-     - y 16.224 to 20.928
+     - y 29.088 to 33.792
    * - ``sched_req_*`` (66)
      - west
      - M4
@@ -56,11 +57,11 @@ beside the cells that use them.
    * - ``dma_cpl_*`` (18)
      - north
      - M5
-     - x 132.288 to 133.920
+     - x 128.832 to 130.464
    * - ``noc_rst_n``, ``noc_clk``
      - north
      - M5
-     - x 134.016 and 144.096
+     - x 126.528 and 165.120
    * - ``dma_desc_*`` (130)
      - north
      - M5
@@ -68,34 +69,27 @@ beside the cells that use them.
    * - ``clk``
      - south
      - M5
-     - x 86.400
+     - x 86.496
    * - ``scan_en``
      - south
      - M5
-     - x 3.744
+     - x 5.952
    * - ``rst_n``
      - south
      - M5
-     - x 86.880
+     - x 86.976
    * - ``scan_in[15:0]``
      - south
      - M5
-     - x 86.976 to 88.416
+     - x 83.712 to 85.152
    * - ``scan_out[15:0]``
      - south
      - M5
-     - x 91.584 to 93.024
+     - x 93.216 to 94.656
    * - ``test_mode``
      - south
      - M5
      - x 137.856
-
-In r15 ``clk`` was still fixed at x 86.400. Placed from the tag columns, it
-lies one pin pitch further east, at x 86.496, with ``rst_n`` at x 86.976. In
-placement c17 the scan pins followed by the same pitch (``scan_in`` from
-x 87.072 and ``scan_out`` from x 91.680), ``scan_en`` went to x 8.064 and
-``test_mode`` stayed at x 137.856. The table keeps r15's figures until the next
-run of record.
 
 Note that the NoC clock and reset enter on the north edge next to the DMA
 ports, while ``clk``, ``rst_n`` and the scan pins are on the south edge.
@@ -213,8 +207,8 @@ of sign-off feeds with an ideal supply.
 The lattice is not symmetric about the block's centre lines. In a copy in MY
 a point moves to W - x, and in a copy in MX to H - y, with H = 117.720 um.
 
-Run r15 draws 53.2 mW on the workload at the typical corner (0.7 V), so each
-copy takes about 76 mA from ``VDD``. This is an estimate, because the SRAM
+Run r22 draws 41.7 mW on the workload at the typical corner (0.7 V), so each
+copy takes about 60 mA from ``VDD``. This is an estimate, because the SRAM
 power comes from the kit's typical-only macro views. The specification allows
 a static IR drop of 3% on each rail, with each SRAM at 2 mW, from the bumps to
 the cells. The drops of the block and of the top level's grid add, so the 3%
@@ -224,17 +218,17 @@ is shared between them:
    :header-rows: 1
 
    * - Rail
-     - Block, feed points to cells (r15)
+     - Block, feed points to cells (r22)
      - Left for the top level, bumps to every feed point
    * - ``VDD``
-     - 2.04% (14.3 mV)
-     - 0.96% (6.7 mV)
+     - 1.62% (11.4 mV)
+     - 1.38% (9.6 mV)
    * - ``VSS``
-     - 2.17% (15.2 mV)
-     - 0.83% (5.8 mV)
+     - 1.75% (12.2 mV)
+     - 1.25% (8.8 mV)
 
 The block's figures are sign-off's, with ideal supplies at the 30 feed points
-of each rail, both worst at the tag SRAM ``u_directory.g_tag[3]``. The top
+of each rail, both worst at the pin file ``u_directory.u_pin``. The top
 level's grid must keep its own static drop to each feed point within the
 right-hand column at the currents above, on top of the other copies' loads.
 
@@ -291,7 +285,7 @@ In the shift mode both clocks run at 10 ns and every budget is 4,000 ps.
 
 The clock insertion delay of each tree is in the Liberty model as the minimum
 and maximum clock tree path of the clock pin. The figures below are the
-register clock arrivals in sign-off's timing of run r15.
+register clock arrivals in sign-off's timing of run r22.
 
 .. list-table::
    :header-rows: 1
@@ -300,11 +294,11 @@ register clock arrivals in sign-off's timing of run r15.
      - SS, min to max (ps)
      - FF, min to max (ps)
    * - ``clk``
-     - 245 to 363
-     - 147 to 228
+     - 254 to 396
+     - 155 to 245
    * - ``noc_clk``
-     - 113 to 142
-     - 64 to 81
+     - 133 to 144
+     - 77 to 84
 
 Each reset is active low and is synchronized in its own domain by three
 flops, so it may be asserted and released at any time. The minimum pulse on
@@ -473,7 +467,8 @@ late path alike. The earliest clock-to-output of a port can be far shorter
 than its latest, so the early figures of the outputs are listed as known. At
 a neighbour's hold check the model is then optimistic by up to the amount
 listed, and the top level should take the hold figures of the outputs from
-the netlist and SPEF.
+the netlist and SPEF. In run r22 the model's early figures lay up to 20.0 ps
+(SS) and 11.7 ps (FF) above the block's, on the scheduler ready outputs.
 
 What rests on estimates
 -----------------------

@@ -344,6 +344,27 @@ global routing and DRC from detailed routing.
      - not run
      - 52,366
      - 55.7%
+   * - e21
+     - b5bf083 with placement estimates in the ECO, on r20's ``route.odb``
+     - ECO round 2, routed and extracted
+     - +6.7
+     - 0.0
+     - +8.0
+     - not run
+     - 0
+     - not recorded
+     - not recorded
+   * - r22
+     - 6c7cc63, fast-forwarded to 97eebd4 in the tree stage, ``make signoff
+       RECORD=1``
+     - finish, extracted
+     - +6.0
+     - 0.0
+     - +8.0
+     - 0
+     - 0
+     - 53,280
+     - 56.0%
 
 Records: ``p1_p2_prefetch_loop.rst``, ``p3_loops_cut.rst``,
 ``c1_first_tree.rst``, ``c2_c3_tree_and_chains.rst``, ``r4_first_route.rst``,
@@ -354,4 +375,4 @@ Records: ``p1_p2_prefetch_loop.rst``, ``p3_loops_cut.rst``,
 ``e12_eco_rounds.rst``, ``r15_run_of_record.rst``,
 ``s16_flow_sta_against_signoff.rst``, ``c17_clock_pin_by_query.rst``,
 ``h2_views_derates.rst``, ``pw1_power_estimate.rst``, ``r18_r19_tree_splits.rst``,
-``r20_gated_srams.rst``.
+``r20_gated_srams.rst``, ``e21_eco_estimates.rst``, ``r22_run_of_record.rst``.
