@@ -337,7 +337,7 @@ power-breakdown-case:
 ECO_PATCHES := eco/ctrl_bench.patch eco/ctrl_rtl.patch
 ECO_NETLIST := eco/ctrl_netlist.txt
 
-.PHONY: eco-source eco-synth eco-metal eco-gds eco-views eco-handoff
+.PHONY: eco-source eco-synth eco-metal eco-gds eco-views eco-handoff eco-picture
 
 eco-source: $(ECO_OUT)/design.json
 
@@ -350,6 +350,10 @@ eco-gds: $(ECO_OUT)/final.gds
 eco-views: $(ECO_OUT)/apc_ss.lib $(ECO_OUT)/apc_ff.lib
 
 eco-handoff: eco-synth eco-gds eco-views $(ECO_OUT)/apc_func.sdc $(ECO_OUT)/apc_shift.sdc
+
+# Layout picture of the ECO's final database, with the spare groups and those that the patch uses
+eco-picture: $(ECO_OUT)/final.odb
+	klayout -zz -r scripts/layout_picture.py -rd layout=$(ECO_OUT)/final.def -rd used=$(ECO_NETLIST) -rd out=doc/img/apc_eco_final.png
 
 $(ECO_OUT)/design.json: $(DESIGN_JSON) $(RTL) $(wildcard tb/*.sv tb/*.svh) $(ECO_PATCHES) scripts/eco_source.py
 	python3 scripts/eco_source.py --out $(ECO_OUT) $(ECO_PATCHES)
@@ -364,7 +368,7 @@ ECO_LAYERS := M1 V1 M2 V2 M3
 
 $(ECO_OUT)/eco_patched.odb: $(OUT)/final.odb $(ECO_NETLIST) flow/eco_patch.tcl
 	@mkdir -p $(ECO_OUT)/logs
-	NETLIST_PATCH=$(ECO_NETLIST) $(OPENROAD) flow/eco_patch.tcl 2>&1 | tee $(ECO_OUT)/logs/eco_patch.log | grep '^eco_metal:\|ERROR'
+	NETLIST_PATCH=$(ECO_NETLIST) ECO_LAYERS="$(ECO_LAYERS)" $(OPENROAD) flow/eco_patch.tcl 2>&1 | tee $(ECO_OUT)/logs/eco_patch.log | grep '^eco_metal:\|ERROR'
 
 $(ECO_OUT)/eco_wires.txt: $(ECO_OUT)/eco_patched.odb flow/eco_metal_route.tcl flow/eco_metal_wires.tcl
 	ECO_DEF=$(ECO_OUT)/eco_patched.def ECO_NETS=$(ECO_OUT)/eco_nets.txt ECO_LAYERS="$(ECO_LAYERS)" ECO_WIRES=$@ \

@@ -343,7 +343,11 @@ the testbench run, CI check or model run that covers the case.
        or M3 from its own metal, and a cut net loses only the branch to the
        pin that it gave up, trimmed back no further than the allowed
        layers. Each tie cell keeps a load when spare inputs are taken off
-       it, or it would count as removed.
+       it, or it would count as removed. Held wires over the used spares
+       left their pins without access in the trials on r23, so the used
+       groups' tie nets, and the nets that draw over a used spare with a pin
+       within 5 um of it, are routed again with the change when all their
+       wiring lies on M1 to M3 (trial e25: 51 such nets, no violation left).
      - ``frozen`` on the trial ECO and in the run of record
    * - ECO-4
      - The bench already has twelve runs, ``signoff``'s most, so a

@@ -421,7 +421,11 @@ centroid of the registers of: the prefetch slots (one group in each quarter of
 their spread), the prefetch offer, the ``HINT_DROP`` counter, the issue
 register and the rest of ``apc_issue``, the tenant quotas, ``REL_UNDERFLOW``,
 and the directory's WB status and WB operation. A place that falls inside a
-macro or within 3 um of it moves sideways to the nearest free edge.
+macro, within 3 um of it, or within 8 um of the edge that holds its signal
+pins moves sideways to the nearest free edge, since the SRAM pin nets and
+their hold buffers crowd M2 and M3 at that edge. The cells of a group stand in
+two rows with two sites between neighbours, which leaves each pin room for an
+access via.
 
 The spare flop is clocked from the core clock's root before the tree is
 built, so the tree gives it a leaf like any other register. It is stitched

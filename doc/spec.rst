@@ -652,10 +652,27 @@ macro edge nearest the pin, so the long wire is on its input and the SRAM
 clock pin sees a short one. Its enable comes from IS or WB registers and must
 arrive one stage before their own clock edge.
 
-The builder balances gated against ungated flops, so every clock gate is
-clocked earlier than its flops by the gated subtree, and a clock-gate enable
-path loses that time. Port budgets count from the mean clock arrival at the
-registers, so the constraints are read again once the tree is built.
+The builder moves every clock gate to the centre of its gated net and
+balances gated against ungated flops on its own estimate of the tree below
+each gate. Every clock gate is so clocked earlier than its flops by the gated
+subtree, and a clock-gate enable path loses that time. Where the centre falls
+inside a macro column, legal placement takes the gate and its tree to the
+column's edge, away from part of its flops, and the builder's estimate no
+longer holds. In r22 the gated flops of the ingress entries arrived at 291 ps
+at SS and those of the issue unit at 408 ps, against 358 ps for the ungated
+registers, and the hold paths between them took most of the tree stage's hold
+buffers. So once the leaves are final, every clock gate whose flops arrive
+more than 15 ps before the ungated registers of its clock gets a ``BUFx12``
+ahead of its clock pin, one at a time, until it is within 15 ps. A late gate is
+left as built, because feeding it from further up the tree puts a long wire on
+its clock. The leaf buffers below the moved gates also stand far from their
+flops (the ingress entries' up to 76 um, with 100 ps of slew at SS), which the
+splits below mend. Moving those buffers to their flops instead put the long
+wires on the nets above the leaves, across the macro columns, and global
+routing then started from -306 ps of setup against -136 ps with the splits
+(trials on r22's placement, record r25).
+Port budgets count from the mean clock arrival at the registers, so the
+constraints are read again once the tree is finished.
 
 The clock enters on the south edge below the directory channel, where the
 core registers gather (their centroid was at 86.2, 59.5 um in r7's
@@ -672,10 +689,14 @@ was 49 ps longer (376.6 against 327.4 ps at the tree stage).
 The builder sizes leaves by sink count and diameter, not by slew. Sign-off
 holds every register clock pin to 60 ps of slew at TT on extracted wires. After
 the tree is built, every register leaf of four flops or more whose slowest
-clock pin is over 50 ps at SS on placement estimates, and whose buffer sees
-an input edge within 35 ps, is split in two along its longer side, with a
-buffer at the centre of each half. Without the input bound the splits ran
-away below the ingress queue's clock gates (runs r18 and r19). Nets above the leaves are left as built,
+clock pin is over 50 ps at SS on placement estimates, and whose buffer sees an
+input edge within 35 ps, is split in two along its longer side, with a buffer
+at the centre of each half. The input bound came after the splits ran away
+below the ingress queue's clock gates in runs r18 and r19. In r22 they ran
+away again, below the ingress and issue gates and down to leaves of two flops,
+because every pass after the first read the slews from before the earlier
+splits. The flow now times the tree again in full after each pass. Nets above
+the leaves are left as built,
 because splitting them moves the clock gates away from the arrival that the
 builder balanced. The estimates read every clock wire at M5's resistance, but
 leaves of the prefetch slots were routed mostly on lower layers, and in r7

@@ -25,7 +25,12 @@ writes ``build/eco/design.json`` for it, and ``make eco-synth`` synthesizes
 the patched RTL, which ``equiv`` compares with the ECO's netlist. ``make
 eco-metal`` applies ``ctrl_netlist.txt`` to ``build/apc/final.odb``, routes only
 the changed nets on M1 to M3 while every other net is held, and writes
-``build/eco/final.odb`` with its views. ``signoff/apc_eco.toml`` signs the
+``build/eco/final.odb`` with its views. The used groups' tie nets, and the
+nets that draw over a used spare with a pin within 5 um of it, lose their
+wires and are routed again with the change when all their wiring lies on M1 to
+M3: the spare outputs have no net in the base, so its router runs other wires
+over them, and held there those wires left pins without access in every trial
+on r23's base. ``signoff/apc_eco.toml`` signs the
 result off with the base's limits and goals, a ``[frozen]`` table and its own
 goals of no cell added, removed, moved or resized.
 

@@ -103,7 +103,11 @@ spare_33_ao21/Y           new:ctrl_payload0
 u_response.first_payload[15]_reg/D  new:ctrl_payload0
 
 # Prefetch: the offer withheld while PF_OFF is 1
+# The inverted PF_OFF crosses 65 um to the offer register: SDFHx1's QN gave it 342 ps of slew at SS
+# (limit 320) in the trial on r23's base, so a spare buffer beside the flop drives it
+spare_32_buf/A            pin:spare_32_flop/QN
+spare_32_buf/Y            new:ctrl_pf_off_n_west
 spare_09_and2/A           pin:u_prefetch.offer_fresh_reg/D
-spare_09_and2/B           pin:spare_32_flop/QN
+spare_09_and2/B           new:ctrl_pf_off_n_west
 spare_09_and2/Y           new:ctrl_offer_fresh
 u_prefetch.offer_fresh_reg/D  new:ctrl_offer_fresh

@@ -154,9 +154,9 @@ foreach {iterm gate root} $sram_gates {
     [expr {$best_distance / double([$block getDefUnits])}]]
 }
 
-# Port budgets move to the mean register arrival once clocks are propagated
-set ::clock_tree_built 1
-read_constraints
+# Clocks propagated for the edits below. The port budgets move to the mean register arrival once the
+# tree is finished, since the constraints can be read only once more.
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Clock slew
@@ -253,9 +253,141 @@ for {set pass 0} {$pass < 4} {incr pass} {
   foreach net $slow_nets {
     incr split_nets [split_clock_net $net $split_nets]
   }
+
+  # The splits edit the database directly, and after the builder the timer's incremental update misses
+  # such edits, so timing is found again in full. In r22 every pass after the first read the old slews
+  # (0 ps at the new buffers' inputs, the unsplit leaf's slew at their flops) and split 51 leaves of 13
+  # to 20 ps again, down to two flops each, which left 23 loads on the first net below the issue
+  # unit's gate.
   estimate_parasitics -placement
+  sta::find_timing -full_update
 }
 puts "cts: $split_nets clock nets split for slew in $pass passes"
+
+# The split buffers stand on other cells until legal placement, so the gates are balanced on legal
+# positions.
+detailed_placement
+estimate_parasitics -placement
+sta::find_timing -full_update
+
+# Gated subtrees against the register tree
+# The builder balances each clock gate on its own estimate of the tree below it, made before legal
+# placement moved the gate. In r22 the gated flops arrived at 291 ps (ingress entries) and 408 ps
+# (issue unit) at SS against 358 ps for the ungated registers, and the hold paths between them took
+# most of the tree's hold buffers. A gate whose flops arrive more than 15 ps before the ungated
+# registers of its clock gets a BUFx12 ahead of its clock pin, one a pass. A late gate is left as
+# built: in a trial, fed from a stage further up, the issue unit's gate hung on a buffer 105 um away,
+# and on global routes its flops came 74 ps later than on the estimates here. Moving the leaf buffers
+# that stand far from their flops to the flops' centre was tried as well. It took the long wires to
+# the nets above the leaves, across the macro columns, and global routing then started from -306 ps
+# of setup against -136 ps without the moves (trials on r22's placement, record r25).
+proc tree_sinks {net} {
+  set flops {}
+  set gates {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set inst [$load getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } elseif {[string match SDF* $master]} {
+        lappend flops $load
+      } elseif {[string match ICG* $master]} {
+        lappend gates $inst
+      }
+    }
+  }
+  return [list $flops $gates]
+}
+proc gated_flops {gate} {
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  return [lindex [tree_sinks $net] 0]
+}
+proc mean_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $iterms]}]
+}
+set gate_early 15
+set gate_buffers 0
+set gate_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+for {set pass 0} {$pass < 6} {incr pass} {
+  set changes 0
+  foreach port {clk noc_clk} {
+    lassign [tree_sinks [[$block findBTerm $port] getNet]] ungated gates
+    if {![llength $ungated]} {
+      continue
+    }
+    set target [mean_arrival $ungated]
+    foreach gate $gates {
+      set flops [gated_flops $gate]
+      if {![llength $flops]} {
+        continue
+      }
+      set offset [expr {[mean_arrival $flops] - $target}]
+      set clock_pin [$gate findITerm CLK]
+      if {$offset < -$gate_early} {
+        set buffer [odb::dbInst_create $block $gate_buffer_master clkbuf_gate_$gate_buffers]
+        set delayed [odb::dbNet_create $block clknet_gate_$gate_buffers]
+        $delayed setSigType CLOCK
+        [$buffer findITerm A] connect [$clock_pin getNet]
+        [$buffer findITerm Y] connect $delayed
+        $clock_pin disconnect
+        $clock_pin connect $delayed
+        $buffer setLocation {*}[$gate getLocation]
+        $buffer setPlacementStatus PLACED
+        incr gate_buffers
+        incr changes
+      }
+    }
+  }
+  if {!$changes} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  sta::find_timing -full_update
+}
+puts "cts: $gate_buffers buffers ahead of early clock gates"
+foreach port {clk noc_clk} {
+  lassign [tree_sinks [[$block findBTerm $port] getNet]] ungated gates
+  if {![llength $ungated]} {
+    continue
+  }
+  set target [mean_arrival $ungated]
+  set offsets {}
+  foreach gate $gates {
+    set flops [gated_flops $gate]
+    if {[llength $flops]} {
+      lappend offsets [expr {[mean_arrival $flops] - $target}]
+    }
+  }
+  if {![llength $offsets]} {
+    continue
+  }
+  puts [format "cts: %s gated flops %.1f to %+.1f ps from the ungated mean of %.1f ps at SS" $port \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $target]
+}
+
+# Port budgets from the mean register arrival
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
 
 # Scan chains leaf by leaf, before hold repair sees the shift paths
 source flow/scan_reorder.tcl

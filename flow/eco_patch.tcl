@@ -123,6 +123,94 @@ dict for {name net} $changed_nets {
 puts [format "eco_metal: %d connections, %d new nets, %d nets changed" \
   [llength $connections] [dict size $new_nets] [dict size $changed_nets]]
 
+# Room at the used spares' pins
+# The spares' outputs have no net in the base, so the base router runs other nets' M1 and M2 over
+# them, and each group's tie net runs along its inputs. Held as they are, such wires left pins of the
+# used spares without access in every trial on r23. So every signal net whose wiring lies wholly on the
+# layers the ECO may change loses its wires, and is routed again with the change, if it is the tie net
+# of a used group or if it draws over a used spare and has a pin within 5 um of one. Clock nets and
+# nets with wiring on a frozen layer keep theirs.
+source flow/eco_metal_wires.tcl
+set allowed $::env(ECO_LAYERS)
+set used {}
+foreach connection $connections {
+  set inst [[lindex $connection 0] getInst]
+  if {[string match spare_* [$inst getName]] && $inst ni $used} {
+    lappend used $inst
+  }
+}
+proc on_allowed {block net allowed} {
+  foreach item [wire_items [$net getWire]] {
+    foreach layer [item_layers $block $item] {
+      if {[lsearch -exact $allowed $layer] < 0} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+proc over_used {block net used} {
+  foreach item [wire_items [$net getWire]] {
+    foreach shape [item_shapes $block $item] {
+      lassign $shape layer x1 y1 x2 y2
+      foreach spare $used {
+        set box [$spare getBBox]
+        if {$x2 > [$box xMin] && $x1 < [$box xMax] && $y2 > [$box yMin] && $y1 < [$box yMax]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+set reach [expr {5 * [$block getDbUnitsPerMicron]}]
+set released_ties 0
+set released_neighbours 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net getWire] eq "NULL" ||
+      [$net getNonDefaultRule] ne "NULL"} {
+    continue
+  }
+  set tie 0
+  if {[dict exists $changed_nets [$net getName]]} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        set tie 1
+      }
+    }
+  }
+  if {!$tie} {
+    # Only nets whose pins come within 5 um of a used spare are searched
+    set near 0
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      foreach spare $used {
+        set spare_box [$spare getBBox]
+        if {[$box xMax] > [$spare_box xMin] - $reach && [$box xMin] < [$spare_box xMax] + $reach &&
+            [$box yMax] > [$spare_box yMin] - $reach && [$box yMin] < [$spare_box yMax] + $reach} {
+          set near 1
+          break
+        }
+      }
+      if {$near} break
+    }
+    if {!$near || [dict exists $changed_nets [$net getName]] || ![over_used $block $net $used]} {
+      continue
+    }
+  }
+  if {![on_allowed $block $net $allowed]} {
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  dict set changed_nets [$net getName] $net
+  if {$tie} {
+    incr released_ties
+  } else {
+    incr released_neighbours
+  }
+}
+puts "eco_metal: $released_ties tie nets and $released_neighbours nets over [llength $used] used spares routed again"
+
 # Changed nets for the routing step
 set nets_file [open $out_dir/eco_nets.txt w]
 foreach name [lsort [dict keys $changed_nets]] {

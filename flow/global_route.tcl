@@ -32,9 +32,18 @@ report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew capac
 # Repair on the routed estimates, then the changed nets routed again. The hold margin covers the
 # legalization and rerouting of the repair itself, which took 10 ps down to 4 ps, and the step to
 # extraction, 7.3 ps on r4.
+# Setup and hold are repaired in incremental sessions of their own. With both in one session, hold
+# repair in trial r25 stopped at its first move with GRT-0228 (an edge usage of 65535, a count taken
+# below zero), after setup repair had removed three buffers. Split, r25 stopped the same way at the end
+# of the setup session, and passed with -skip_buffer_removal; r26, whose setup repair removed one
+# buffer, passed as it stands. The flow keeps r26's form, since r26 is the frozen base's candidate.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_pin_swap
+detailed_placement
+global_route -end_incremental -guide_file $out_dir/route.guide
+estimate_parasitics -global_routing
+global_route -start_incremental
 repair_timing -hold -hold_margin 15
 detailed_placement
 global_route -end_incremental -guide_file $out_dir/route.guide -congestion_report_file $reports/global_route_congestion_final.rpt

@@ -11,6 +11,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set gap [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
 
 # One group: simple gates, and-or and or-and, an AO22 that serves as a mux with an inverter on the
 # select, an XOR, a buffer and a delay cell for hold, a scan flop, and the tie cell that holds every
@@ -113,14 +114,32 @@ foreach {region pattern} {
 }
 
 # A place inside a macro or its halo moves sideways, towards the nearer free edge, past every macro in
-# its way
+# its way. The halo is 3 um, and 8 um on the side where the macro's signal pins are: its pin nets and
+# their hold buffers crowd M2 and M3 there. In r23 six groups stood 7 um from the directory descriptor
+# SRAM's pins, and the metal-only ECO trials found held wires at the pins of the spares used there.
 set halo [expr {3 * $dbu}]
+set pin_halo [expr {8 * $dbu}]
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    set pin_x 0
+    set pins 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+        set pin_box [$iterm getBBox]
+        set pin_x [expr {$pin_x + ([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        incr pins
+      }
+    }
+    if {$pins == 0} {
+      utl::error FLW 62 "macro [$inst getName] has no signal pins"
+    }
+    set pins_west [expr {$pin_x / $pins < ([$box xMin] + [$box xMax]) / 2}]
+    set west_halo [expr {$pins_west ? $pin_halo : $halo}]
+    set east_halo [expr {$pins_west ? $halo : $pin_halo}]
+    lappend macro_boxes [list [expr {[$box xMin] - $west_halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $east_halo}] [expr {[$box yMax] + $halo}]]
   }
 }
 
@@ -172,9 +191,10 @@ foreach place $places {
   set low [odb::dbNet_create $block ${name}_low]
   [$tie findITerm L] connect $low
 
+  # Two sites between neighbouring spares give each pin room for an access via
   set width 0
   foreach {kind master} $group_cells {
-    incr width [[[ord::get_db] findMaster $master] getWidth]
+    incr width [expr {[[[ord::get_db] findMaster $master] getWidth] + $gap}]
   }
   set start_x [expr {$x - $width / 4}]
   set cell_x $start_x
@@ -187,7 +207,7 @@ foreach place $places {
     }
     $inst setLocation $cell_x $cell_y
     $inst setPlacementStatus PLACED
-    incr cell_x [[$inst getMaster] getWidth]
+    incr cell_x [expr {[[$inst getMaster] getWidth] + $gap}]
     if {$cell_x - $start_x > $width / 2 && $cell_y == $y} {
       set cell_x $start_x
       incr cell_y $row_height

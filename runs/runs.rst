@@ -387,6 +387,39 @@ global routing and DRC from detailed routing.
      - not recorded
      - not recorded
 
+   * - e25
+     - the ECO flow of the commit that adds its record, on r23's
+       ``final.odb``
+     - metal-only ECO, routed and extracted
+     - -25.6
+     - -0.051
+     - +7.2
+     - not run
+     - 0
+     - 53,522
+     - 56.2%
+   * - r25
+     - the flow of the commit that adds its record, without the ECO margins,
+       from r22's placement
+     - global route, after repair
+     - -67.3
+     - -0.909
+     - +14.4
+     - 0
+     - not run
+     - 52,925
+     - not recorded
+   * - r26
+     - the flow of the commit that adds its record, from r22's placement
+     - global route, after repair (with the flow's ECO margins)
+     - -82.2
+     - -1.190
+     - +12.2
+     - 0
+     - 0 (detailed route)
+     - 52,671
+     - not recorded
+
 Records: ``p1_p2_prefetch_loop.rst``, ``p3_loops_cut.rst``,
 ``c1_first_tree.rst``, ``c2_c3_tree_and_chains.rst``, ``r4_first_route.rst``,
 ``b5_version_wrap_and_hint_stream.rst``, ``s5_register_names.rst``,
@@ -397,4 +430,5 @@ Records: ``p1_p2_prefetch_loop.rst``, ``p3_loops_cut.rst``,
 ``s16_flow_sta_against_signoff.rst``, ``c17_clock_pin_by_query.rst``,
 ``h2_views_derates.rst``, ``pw1_power_estimate.rst``, ``r18_r19_tree_splits.rst``,
 ``r20_gated_srams.rst``, ``e21_eco_estimates.rst``, ``r22_run_of_record.rst``,
-``r23_spares_and_eco_trial.rst``, ``e24_eco_extracted_wires.rst``.
+``r23_spares_and_eco_trial.rst``, ``e24_eco_extracted_wires.rst``,
+``e25_eco_trial_routed.rst``, ``r25_r26_frozen_base_candidate.rst``.
