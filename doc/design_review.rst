@@ -314,7 +314,14 @@ the testbench run, CI check or model run that covers the case.
      - high
      - The fixes go into the base before its run of record, and the freeze
        follows that run. The base's flow scripts and RTL do not change after
-       it.
+       it. The tree stage now times the tree in full after each slew split
+       and puts a buffer ahead of each clock gate whose flops arrive over 15
+       ps early; on r22's placement (r26) it split 20 leaves (r22: 71), left
+       the gated flops within -14.8 to +17.5 ps of the ungated mean, and
+       started repair from -51.9 ps of hold (r22: -94.9) with 1,569 hold
+       buffers (r22: 2,175). Setup and hold repair at global routing run in
+       incremental sessions of their own, since one session stopped with
+       GRT-0228 in r25.
      - the base's run of record, with the tree's skew, the hold buffers by
        mode and unit, and the first ECO round's routed slack in its record
    * - ECO-2
@@ -328,7 +335,10 @@ the testbench run, CI check or model run that covers the case.
      - ``PF_OFF`` acts on the input of the offer register ``offer_fresh``,
        which had 84.1 ps of slack in r22, one slot later than a gate on the
        slot. The specification gives the slot that results. The ECO is tried
-       on a routed base before the freeze.
+       on a routed base before the freeze. On r23's base it took 88.5 ps from
+       the offer register and 55.5 ps from WB status bit 0 (trial e25), so
+       the base flow repairs those registers with 80 and 60 ps of extra setup
+       margin, which sign-off does not read.
      - the trial ECO's timing and the run of record's paths through the
        change
    * - ECO-3
@@ -348,6 +358,10 @@ the testbench run, CI check or model run that covers the case.
        groups' tie nets, and the nets that draw over a used spare with a pin
        within 5 um of it, are routed again with the change when all their
        wiring lies on M1 to M3 (trial e25: 51 such nets, no violation left).
+       A tie net with wiring on V3 or M4 is trimmed instead, and in trial
+       e26a it kept a wire on the D pin of the used spare flop, which the
+       splice's contact check stopped; the patch now takes its flop from a
+       group whose tie net lies on M1 to M3.
      - ``frozen`` on the trial ECO and in the run of record
    * - ECO-4
      - The bench already has twelve runs, ``signoff``'s most, so a

@@ -77,24 +77,26 @@ spare_34_ao21/A1          new:ctrl_wb_hit
 spare_34_ao21/A2          new:ctrl_wb_kind
 spare_34_ao21/Y           new:ctrl_write
 
-# WB: the PF_OFF flop, hold mux and core reset
+# WB: the PF_OFF flop, hold mux and core reset, in group 10, whose tie net lies on M1 to M3 only. In
+# r26's base the tie net of group 32, at the quota registers, ran on M4 as well and kept a wire over
+# its flop's D pin when trimmed, which the splice found as a contact with the new net.
 spare_34_inv_b/A          new:ctrl_write
 spare_34_inv_b/Y          new:ctrl_write_n
-spare_32_ao22/A1          new:ctrl_write
-spare_32_ao22/A2          pin:u_directory.wb_op[0]_reg/QN
-spare_32_ao22/B1          new:ctrl_write_n
-spare_32_ao22/B2          pin:spare_32_flop/QN
-spare_32_ao22/Y           new:ctrl_next_n
-spare_32_inv_a/A          new:ctrl_next_n
-spare_32_inv_a/Y          new:ctrl_next_set
-spare_32_and2/A           new:ctrl_next_set
+spare_10_ao22/A1          new:ctrl_write
+spare_10_ao22/A2          pin:u_directory.wb_op[0]_reg/QN
+spare_10_ao22/B1          new:ctrl_write_n
+spare_10_ao22/B2          pin:spare_10_flop/QN
+spare_10_ao22/Y           new:ctrl_next_n
+spare_10_inv_a/A          new:ctrl_next_n
+spare_10_inv_a/Y          new:ctrl_next_set
+spare_10_and2/A           new:ctrl_next_set
 # The core reset, low while in reset, from the input that clears REL_UNDERFLOW[0]
-spare_32_and2/B           pin:_68407_/B
-spare_32_and2/Y           new:ctrl_next
-spare_32_flop/D           new:ctrl_next
+spare_10_and2/B           pin:_68407_/B
+spare_10_and2/Y           new:ctrl_next
+spare_10_flop/D           new:ctrl_next
 
 # WB: PF_OFF into the read payload
-spare_33_inv_a/A          pin:spare_32_flop/QN
+spare_33_inv_a/A          pin:spare_10_flop/QN
 spare_33_inv_a/Y          new:ctrl_pf_off
 spare_33_ao21/A1          new:ctrl_read
 spare_33_ao21/A2          new:ctrl_pf_off
@@ -105,8 +107,10 @@ u_response.first_payload[15]_reg/D  new:ctrl_payload0
 # Prefetch: the offer withheld while PF_OFF is 1
 # The inverted PF_OFF crosses 65 um to the offer register: SDFHx1's QN gave it 342 ps of slew at SS
 # (limit 320) in the trial on r23's base, so a spare buffer beside the flop drives it
-spare_32_buf/A            pin:spare_32_flop/QN
-spare_32_buf/Y            new:ctrl_pf_off_n_west
+spare_10_buf/A            pin:spare_10_flop/QN
+spare_10_buf/Y            new:ctrl_pf_off_n_north
+spare_21_buf/A            new:ctrl_pf_off_n_north
+spare_21_buf/Y            new:ctrl_pf_off_n_west
 spare_09_and2/A           pin:u_prefetch.offer_fresh_reg/D
 spare_09_and2/B           new:ctrl_pf_off_n_west
 spare_09_and2/Y           new:ctrl_offer_fresh

@@ -121,3 +121,72 @@ r26 from detailed routing
 -------------------------
 
 Detailed routing: 0 violations.
+The timing ECO's first round started from -61.1 ps of setup at SS and
++5.4 ps of hold at FF on the extracted wires, with 44 slew misses, all
+repaired. Its setup passes on the restored wires went -42.9, -22.2, -11.2,
++1.1 and +8.6 ps, and hold repair left +7.9 ps, with 18 cells added and 55
+nets rerouted. These figures include the flow's margins on the ECO's
+endpoints. Its routing stopped three times with DRT-1231 at pins that the
+round had not touched (``u_scoreboard.g_row[117].filled[6]_reg/SE``,
+``u_prefetch.g_slot[26].hint[13]_reg/SE``,
+``u_prefetch.g_slot[24].hint[22]_reg/D``), about ten minutes each, and the
+fourth attempt routed every signal net again along its global route (59
+minutes, beside a CI run). Routed and extracted, the round read +10.0 ps of
+setup and +9.1 ps of hold, 1.4 ps better than its repair, and the second
+round found nothing to mend. So the base's first round now routes within
+5 ps of its repair (r22: +5.4 ps repaired, -49.0 ps routed).
+
+Finish, on the SDC alone: +10.0 ps of setup at SS and +9.1 ps of hold at FF.
+From the copied placement to the final database took 3 h 4 min (tree 11 min,
+global routing 18, detailed routing 43, timing ECO 112, finish 1).
+
+Sign-off of r26's base
+----------------------
+
+``make handoff``, then ``signoff run signoff/apc.toml -j 8`` into its own
+folder, on the build of r26 (not a clean checkout; the flow files differ
+from the commit that adds this record in comments only):
+
+``SIGNOFF PASS apc: 30 passed; not applicable: frozen, antenna, levels,
+faults``, with ``record`` among the passed: the main figures lie within 2%
+of r22's row in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r26
+     - r22
+   * - setup at SS, func and shift
+     - +10.0 ps, +239.7 ps
+     - +6.0 ps, +247.5 ps
+   * - hold at FF
+     - +9.1 ps
+     - +8.0 ps
+   * - clock slew at TT
+     - 34.9 ps
+     - 42.3 ps
+   * - port registers from their mean arrival (``clk``, SS)
+     - 29.2 ps
+     - 50.3 ps
+   * - power on the workload
+     - 42.31 mW (SRAMs 30.71, clock 3.92)
+     - 41.68 mW
+   * - IR drop
+     - 1.76%
+     - 1.75%
+   * - placed cells
+     - 52,689
+     - 53,280
+   * - wire
+     - 389,464 um
+     - not compared here
+
+``make own-checks`` passed on the same build (floorplan, ``xcheck``, scan
+shift, track account with the M7 grid at 19.6% of the tracks outside the
+bands, cell mix with SLVT at 0.58%, LEF bands). ``make worst-paths``: the
+five worst setup endpoints at SS are four prefetch slot clock-gate enables
+from ``u_prefetch.port_data[3]_reg`` (+10.0 to +11.8 ps) and the offer set
+from a tenant quota register (+10.4 ps); the five worst hold endpoints at
+FF are +9.1 to +9.9 ps, two of them SRAM inputs behind their clock gates.
+Every SRAM gate enable has at least 576.2 ps of setup and 102.3 ps of hold.

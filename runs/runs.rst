@@ -411,14 +411,25 @@ global routing and DRC from detailed routing.
      - not recorded
    * - r26
      - the flow of the commit that adds its record, from r22's placement
-     - global route, after repair (with the flow's ECO margins)
-     - -82.2
-     - -1.190
-     - +12.2
+     - finish, extracted (``signoff``: SIGNOFF PASS)
+     - +10.0
+     - 0.0
+     - +9.1
      - 0
-     - 0 (detailed route)
-     - 52,671
-     - not recorded
+     - 0
+     - 52,689
+     - 56.0%
+   * - e26
+     - the ECO flow and patch of the commit that adds its record, on r26's
+       ``final.odb``
+     - metal-only ECO, routed and extracted (trial e26c)
+     - +10.0
+     - 0.0
+     - +9.0
+     - not run
+     - 0
+     - 52,689
+     - 56.0%
 
 Records: ``p1_p2_prefetch_loop.rst``, ``p3_loops_cut.rst``,
 ``c1_first_tree.rst``, ``c2_c3_tree_and_chains.rst``, ``r4_first_route.rst``,
@@ -431,4 +442,5 @@ Records: ``p1_p2_prefetch_loop.rst``, ``p3_loops_cut.rst``,
 ``h2_views_derates.rst``, ``pw1_power_estimate.rst``, ``r18_r19_tree_splits.rst``,
 ``r20_gated_srams.rst``, ``e21_eco_estimates.rst``, ``r22_run_of_record.rst``,
 ``r23_spares_and_eco_trial.rst``, ``e24_eco_extracted_wires.rst``,
-``e25_eco_trial_routed.rst``, ``r25_r26_frozen_base_candidate.rst``.
+``e25_eco_trial_routed.rst``, ``r25_r26_frozen_base_candidate.rst``,
+``e26_eco_trials_on_r26.rst``.

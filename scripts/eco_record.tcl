@@ -71,7 +71,8 @@ set nets_file [open $out_dir/eco_nets.txt]
 set changed [lsearch -all -inline -not [split [read $nets_file] \n] {}]
 close $nets_file
 set totals [dict create]
-puts $report "\nChanged nets: wire length (um) by layer after the ECO"
+set via_totals [dict create]
+puts $report "\nChanged nets: wire length (um) by layer after the ECO, the kept wiring of tapped and cut nets included"
 foreach name $changed {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -84,7 +85,9 @@ foreach name $changed {
       if {[lindex $item 0] eq "via"} {
         incr vias
         foreach layer [item_layers $block $item] {
-          dict incr totals "$layer cuts"
+          if {[string match V* $layer]} {
+            dict incr via_totals $layer
+          }
         }
         continue
       }
@@ -102,9 +105,12 @@ foreach name $changed {
   }
   puts $report [format "%-40s %s, %d vias" $name [join $text ", "] $vias]
 }
-puts $report "\nAll changed nets:"
+puts $report "\nAll changed nets, wire (um) and vias by layer:"
 foreach key [lsort [dict keys $totals]] {
-  puts $report [format "  %-10s %.1f" $key [dict get $totals $key]]
+  puts $report [format "  %-4s %9.1f" $key [dict get $totals $key]]
+}
+foreach key [lsort [dict keys $via_totals]] {
+  puts $report [format "  %-4s %7d vias" $key [dict get $via_totals $key]]
 }
 
 # Timing through the change at each register input that a used spare drives
