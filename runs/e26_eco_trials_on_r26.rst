@@ -105,4 +105,23 @@ layout picture below marks the spare groups and those that the patch uses.
 .. image:: ../doc/img/apc_eco_r26_trial.png
    :width: 600
 
-``signoff`` on e26c is in the section below.
+Sign-off of e26c
+----------------
+
+``signoff run signoff/apc_eco.toml -j 8`` into its own folder, with e26c's
+database and GDS, r26's ``final.odb`` as the ``[frozen]`` start, and the
+synthesis of the patched RTL: ``SIGNOFF FAIL apc_eco (not signed off): 30
+passed; failed: record; not applicable: antenna, levels, faults``. The
+``record`` check failed only because ``runs/signoff.csv`` has no row for
+``apc_eco`` yet, which a run with ``--record`` writes. Among the passed:
+
+- ``frozen`` 14 of 14 against r26's base (every cell, the fill, ports, pins,
+  pin order, outline, clock tree, and V3 to M7 unchanged);
+- ``equiv`` 6 of 6 and ``rtl`` 7 of 7 against the synthesis of the patched
+  RTL, and ``bench`` 16 of 16 on it;
+- ``goals`` 15 of 15, with ``cells_added``, ``cells_removed``,
+  ``cells_moved`` and ``cells_resized`` at 0, 104 nets rerouted and 0
+  router violations;
+- ``slack``: +10.0 ps of setup at SS (+239.5 ps in shift) and +9.0 ps of
+  hold at FF; ``power`` 42.32 mW; ``ir`` 1.76%; ``drc``, ``lvs`` and
+  ``routing`` clean.
