@@ -18,7 +18,8 @@ OPENROAD := openroad -no_init -no_splash -exit
 .DEFAULT_GOAL := place
 
 .PHONY: kit synth floorplan place spares cts global-place global-route route eco finish gds views handoff signoff \
-  check-floorplan xcheck scan-shift track-account cell-mix physical-cases own-checks ci ci-sources ci-place model sim clean sources picture worst-paths
+  check-floorplan xcheck scan-shift track-account cell-mix physical-cases own-checks ci ci-sources ci-place model sim clean sources picture worst-paths \
+  tree-record
 
 kit: $(KIT)
 
@@ -178,11 +179,17 @@ lef-cases:
 	$(call expect_failure,python3 scripts/check_lef_bands.py $(CASES)/lef_bands/no_size.lef,$(CASES)/lef_bands/no_size,has no SIZE)
 	$(call expect_failure,python3 scripts/check_lef_bands.py tests/cases/lef_bands/tiny_band_pin.lef,$(CASES)/lef_bands/tiny_band_pin,inside the M7 bands)
 
-# Liberty views against STA of the routed block, one corner a session
-compare-views: $(OUT)/apc_ss.lib $(OUT)/apc_ff.lib scripts/compare_views_known.txt
-	CORNER=SS SDC=$(FLOW_SDC) $(OPENROAD) scripts/compare_views.tcl > $(LOGS)/compare_views_ss.log 2>&1 || (tail -20 $(LOGS)/compare_views_ss.log; exit 1)
-	CORNER=FF SDC=$(FLOW_SDC) $(OPENROAD) scripts/compare_views.tcl > $(LOGS)/compare_views_ff.log 2>&1 || (tail -20 $(LOGS)/compare_views_ff.log; exit 1)
-	@grep -h "Largest\|Outside" $(OUT)/reports/compare_views_ss.txt $(OUT)/reports/compare_views_ff.txt
+# Liberty views against STA of the routed block, one corner a session. VIEWS=build/eco compares the
+# ECO's views with its own routed block.
+VIEWS ?= $(OUT)
+compare-views: $(VIEWS)/apc_ss.lib $(VIEWS)/apc_ff.lib scripts/compare_views_known.txt
+	@mkdir -p $(VIEWS)/logs $(VIEWS)/reports
+	for corner in ss ff; do \
+	  CORNER=$${corner^^} SDC=$(FLOW_SDC) ODB=$(VIEWS)/final.odb SPEF=$(VIEWS)/final.spef LIB=$(VIEWS)/apc_$$corner.lib \
+	    REPORT=$(VIEWS)/reports/compare_views_$$corner.txt $(OPENROAD) scripts/compare_views.tcl \
+	    > $(VIEWS)/logs/compare_views_$$corner.log 2>&1 || (tail -20 $(VIEWS)/logs/compare_views_$$corner.log; exit 1); \
+	done
+	@grep -h "Largest\|Outside" $(VIEWS)/reports/compare_views_ss.txt $(VIEWS)/reports/compare_views_ff.txt
 
 # The bad input of the comparison: the SS model with one setup arc 20 ps low
 compare-views-cases: $(OUT)/apc_ss.lib
@@ -282,6 +289,16 @@ worst-paths: $(BUILD)/final.odb
 	  grep '^worst_paths:' $(BUILD)/reports/worst_paths_$$corner.txt; \
 	done
 
+# Clock tree record of the tree stage's database in both modes: the spread of clock arrivals over the
+# leaves, gated and ungated, and the hold buffers by unit and kind of endpoint, for the run records
+tree-record: $(BUILD)/cts.odb
+	@mkdir -p $(BUILD)/reports
+	for mode in func shift; do \
+	  ODB=$(BUILD)/cts.odb SDC=constraints/apc_$$mode.sdc MODE=$$mode $(OPENROAD) scripts/tree_record.tcl \
+	    > $(BUILD)/reports/tree_record_$$mode.txt 2>&1 || (tail -20 $(BUILD)/reports/tree_record_$$mode.txt; exit 1); \
+	  grep '^tree_record:' $(BUILD)/reports/tree_record_$$mode.txt; \
+	done
+
 # Layout picture of the final database for the README
 picture: $(OUT)/final.odb
 	klayout -zz -r scripts/layout_picture.py -rd layout=$(OUT)/final.def -rd out=doc/img/apc_final.png
@@ -337,7 +354,7 @@ power-breakdown-case:
 ECO_PATCHES := eco/ctrl_bench.patch eco/ctrl_rtl.patch
 ECO_NETLIST := eco/ctrl_netlist.txt
 
-.PHONY: eco-source eco-synth eco-metal eco-gds eco-views eco-handoff eco-picture
+.PHONY: eco-source eco-synth eco-metal eco-gds eco-views eco-handoff eco-picture eco-record
 
 eco-source: $(ECO_OUT)/design.json
 
@@ -350,6 +367,14 @@ eco-gds: $(ECO_OUT)/final.gds
 eco-views: $(ECO_OUT)/apc_ss.lib $(ECO_OUT)/apc_ff.lib
 
 eco-handoff: eco-synth eco-gds eco-views $(ECO_OUT)/apc_func.sdc $(ECO_OUT)/apc_shift.sdc
+
+# Record of the metal-only ECO: the spares used with their places and distances, the changed nets by
+# layer, the vias by cut layer and the timing of the registers that the spares drive
+eco-record: $(ECO_OUT)/final.odb
+	@mkdir -p $(ECO_OUT)/reports
+	NETLIST_PATCH=$(ECO_NETLIST) SDC=$(FLOW_SDC) OUT_DIR=$(ECO_OUT) $(OPENROAD) scripts/eco_record.tcl \
+	  > $(ECO_OUT)/logs/eco_record.log 2>&1 || (tail -20 $(ECO_OUT)/logs/eco_record.log; exit 1)
+	@cat $(ECO_OUT)/reports/eco_record.txt
 
 # Layout picture of the ECO's final database, with the spare groups and those that the patch uses
 eco-picture: $(ECO_OUT)/final.odb

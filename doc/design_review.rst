@@ -455,3 +455,18 @@ These were found by reasoning or by the models and are not fixed.
   gated subtree, so gate-enable paths lose that time, and gated and ungated
   leaves without a common path get no pessimism removal. Run c3 needs 5,657
   hold buffers, most of them on functional paths and SRAM inputs.
+- In the shift mode the constraints hold ``scan_en`` at 1 by case analysis,
+  and the constant reaches the test enable of every clock gate. OpenSTA then
+  disables the gate's clock arc (``report_disabled_edges`` gives ``CLK
+  GCLK constant SE=1`` on each), so the shift mode's timing sees no clock at
+  the 5,514 register and SRAM clock pins behind the gates, and only the 2,005
+  ungated ones keep theirs (``make tree-record`` on r26's tree stage). The
+  shift paths between gated flops are therefore timed only in the functional
+  mode, where every scan input keeps its checks on the same clock arcs: in
+  r26's final database with sign-off's functional constraints, hold at FF
+  of +8.2 ps and setup at SS of +317.3 ps at the 1,176 ps period, stricter
+  than the shift period, over the 7,703 scan inputs (a probe session, not a
+  flow step). Found by the tree record's probe after the base's run of
+  record had started. A fix belongs in the shift mode's constraints (the
+  case value on the flops' scan enables only, not on the gates' test
+  enables) and is not made in release 1.3.
