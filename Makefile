@@ -19,7 +19,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 
 .PHONY: kit synth floorplan place spares cts global-place global-route route eco finish gds views handoff signoff \
   check-floorplan xcheck scan-shift track-account cell-mix physical-cases own-checks ci ci-sources ci-place model sim clean sources picture worst-paths \
-  tree-record
+  tree-record scan-inputs
 
 kit: $(KIT)
 
@@ -297,6 +297,16 @@ tree-record: $(BUILD)/cts.odb
 	  ODB=$(BUILD)/cts.odb SDC=constraints/apc_$$mode.sdc MODE=$$mode $(OPENROAD) scripts/tree_record.tcl \
 	    > $(BUILD)/reports/tree_record_$$mode.txt 2>&1 || (tail -20 $(BUILD)/reports/tree_record_$$mode.txt; exit 1); \
 	  grep '^tree_record:' $(BUILD)/reports/tree_record_$$mode.txt; \
+	done
+
+# Scan inputs of the final database in both modes: how many have a clock at their flop, and the worst
+# setup at SS and hold at FF over them, for the run records
+scan-inputs: $(BUILD)/final.odb
+	@mkdir -p $(BUILD)/reports
+	for mode in func shift; do \
+	  ODB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef SDC=constraints/apc_$$mode.sdc MODE=$$mode $(OPENROAD) scripts/scan_inputs.tcl \
+	    > $(BUILD)/reports/scan_inputs_$$mode.txt 2>&1 || (tail -20 $(BUILD)/reports/scan_inputs_$$mode.txt; exit 1); \
+	  grep '^scan_inputs:' $(BUILD)/reports/scan_inputs_$$mode.txt; \
 	done
 
 # Layout picture of the final database for the README

@@ -462,11 +462,11 @@ These were found by reasoning or by the models and are not fixed.
   the 5,514 register and SRAM clock pins behind the gates, and only the 2,005
   ungated ones keep theirs (``make tree-record`` on r26's tree stage). The
   shift paths between gated flops are therefore timed only in the functional
-  mode, where every scan input keeps its checks on the same clock arcs: in
-  r26's final database with sign-off's functional constraints, hold at FF
-  of +8.2 ps and setup at SS of +317.3 ps at the 1,176 ps period, stricter
-  than the shift period, over the 7,703 scan inputs (a probe session, not a
-  flow step). Found by the tree record's probe after the base's run of
-  record had started. A fix belongs in the shift mode's constraints (the
+  mode, where every scan input keeps its checks on the same clock arcs.
+  ``make scan-inputs`` on r26's final database: in ``shift`` 2,133 of the
+  7,703 scan inputs have a clock at their flop; in ``func`` all 7,703 do,
+  with +8.2 ps of hold at FF and +200.1 ps of setup at SS at the functional
+  periods, which are stricter than the shift period. Found by the tree
+  record after the base's run of record had started. A fix belongs in the shift mode's constraints (the
   case value on the flops' scan enables only, not on the gates' test
   enables) and is not made in release 1.3.
