@@ -321,7 +321,11 @@ the testbench run, CI check or model run that covers the case.
        started repair from -51.9 ps of hold (r22: -94.9) with 1,569 hold
        buffers (r22: 2,175). Setup and hold repair at global routing run in
        incremental sessions of their own, since one session stopped with
-       GRT-0228 in r25.
+       GRT-0228 in r25. The run of record r27 gave these figures again from
+       an empty build folder; its tree record gives the leaves' arrivals in
+       both modes and the hold buffers by unit and kind, and its timing
+       ECO's first round repaired to +8.6 ps and routed to +10.0 ps (r22:
+       +5.4 and -49.0).
      - the base's run of record, with the tree's skew, the hold buffers by
        mode and unit, and the first ECO round's routed slack in its record
    * - ECO-2
@@ -338,7 +342,9 @@ the testbench run, CI check or model run that covers the case.
        on a routed base before the freeze. On r23's base it took 88.5 ps from
        the offer register and 55.5 ps from WB status bit 0 (trial e25), so
        the base flow repairs those registers with 80 and 60 ps of extra setup
-       margin, which sign-off does not read.
+       margin, which sign-off does not read In the run of record r27 the ECO
+       left the offer register at +68.0 ps and WB status bit 0 at +82.1 ps
+       of setup at SS on extracted wires.
      - the trial ECO's timing and the run of record's paths through the
        change
    * - ECO-3
@@ -361,7 +367,8 @@ the testbench run, CI check or model run that covers the case.
        A tie net with wiring on V3 or M4 is trimmed instead, and in trial
        e26a it kept a wire on the D pin of the used spare flop, which the
        splice's contact check stopped; the patch now takes its flop from a
-       group whose tie net lies on M1 to M3.
+       group whose tie net lies on M1 to M3. In r27, ``frozen`` passed
+       14 of 14 items on the ECO against the base's final database.
      - ``frozen`` on the trial ECO and in the run of record
    * - ECO-4
      - The bench already has twelve runs, ``signoff``'s most, so a

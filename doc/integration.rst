@@ -207,8 +207,8 @@ of sign-off feeds with an ideal supply.
 The lattice is not symmetric about the block's centre lines. In a copy in MY
 a point moves to W - x, and in a copy in MX to H - y, with H = 117.720 um.
 
-Run r22 draws 41.7 mW on the workload at the typical corner (0.7 V), so each
-copy takes about 60 mA from ``VDD``. This is an estimate, because the SRAM
+Release 1.3 (run r27, with the ECO) draws 42.3 mW on the workload at the
+typical corner (0.7 V), so each copy takes about 60 mA from ``VDD``. This is an estimate, because the SRAM
 power comes from the kit's typical-only macro views. The specification allows
 a static IR drop of 3% on each rail, with each SRAM at 2 mW, from the bumps to
 the cells. The drops of the block and of the top level's grid add, so the 3%
@@ -218,14 +218,14 @@ is shared between them:
    :header-rows: 1
 
    * - Rail
-     - Block, feed points to cells (r22)
+     - Block, feed points to cells (r27)
      - Left for the top level, bumps to every feed point
    * - ``VDD``
-     - 1.62% (11.4 mV)
-     - 1.38% (9.6 mV)
+     - 1.63% (11.4 mV)
+     - 1.37% (9.6 mV)
    * - ``VSS``
-     - 1.75% (12.2 mV)
-     - 1.25% (8.8 mV)
+     - 1.76% (12.3 mV)
+     - 1.24% (8.7 mV)
 
 The block's figures are sign-off's, with ideal supplies at the 30 feed points
 of each rail, both worst at the pin file ``u_directory.u_pin``. The top
@@ -285,7 +285,8 @@ In the shift mode both clocks run at 10 ns and every budget is 4,000 ps.
 
 The clock insertion delay of each tree is in the Liberty model as the minimum
 and maximum clock tree path of the clock pin. The figures below are the
-register clock arrivals in sign-off's timing of run r22.
+register clock arrivals in sign-off's timing of run r22 and were not
+measured again for release 1.3, whose model carries its own.
 
 .. list-table::
    :header-rows: 1

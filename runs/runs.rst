@@ -430,6 +430,29 @@ global routing and DRC from detailed routing.
      - 0
      - 52,689
      - 56.0%
+   * - r27
+     - 5c8e3ae, the frozen base of 1.3 (``make signoff RECORD=1``, the run
+       of record)
+     - finish, extracted (``signoff`` ``apc``: SIGNOFF PASS)
+     - +10.0
+     - 0.0
+     - +9.1
+     - 0
+     - 0
+     - 52,689
+     - 56.0%
+   * - r27 ECO
+     - 5c8e3ae, ``make eco-handoff`` on r27's ``final.odb`` within the same
+       run
+     - metal-only ECO, routed and extracted (``signoff`` ``apc_eco``:
+       SIGNOFF PASS)
+     - +10.0
+     - 0.0
+     - +9.0
+     - not run
+     - 0
+     - 52,689
+     - 56.0%
 
 Records: ``p1_p2_prefetch_loop.rst``, ``p3_loops_cut.rst``,
 ``c1_first_tree.rst``, ``c2_c3_tree_and_chains.rst``, ``r4_first_route.rst``,
@@ -443,4 +466,4 @@ Records: ``p1_p2_prefetch_loop.rst``, ``p3_loops_cut.rst``,
 ``r20_gated_srams.rst``, ``e21_eco_estimates.rst``, ``r22_run_of_record.rst``,
 ``r23_spares_and_eco_trial.rst``, ``e24_eco_extracted_wires.rst``,
 ``e25_eco_trial_routed.rst``, ``r25_r26_frozen_base_candidate.rst``,
-``e26_eco_trials_on_r26.rst``.
+``e26_eco_trials_on_r26.rst``, ``r27_run_of_record.rst``.
