@@ -19,7 +19,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 
 .PHONY: kit synth floorplan place spares cts global-place global-route route eco finish gds views handoff signoff \
   check-floorplan xcheck scan-shift track-account cell-mix physical-cases own-checks ci ci-sources ci-place model sim clean sources picture worst-paths \
-  tree-record scan-inputs
+  tree-record tree-record-final scan-inputs
 
 kit: $(KIT)
 
@@ -289,25 +289,30 @@ worst-paths: $(BUILD)/final.odb
 	  grep '^worst_paths:' $(BUILD)/reports/worst_paths_$$corner.txt; \
 	done
 
+# A record script of scripts/ in both modes: $(1) the script's name, which starts its result lines, $(2) the
+# database (and SPEF) as environment, $(3) the report's name
+define both_modes
+	@mkdir -p $(BUILD)/reports
+	for mode in func shift; do \
+	  $(2) SDC=constraints/apc_$$mode.sdc MODE=$$mode $(OPENROAD) scripts/$(1).tcl \
+	    > $(BUILD)/reports/$(3)_$$mode.txt 2>&1 || (tail -20 $(BUILD)/reports/$(3)_$$mode.txt; exit 1); \
+	  grep '^$(1):' $(BUILD)/reports/$(3)_$$mode.txt; \
+	done
+endef
+
 # Clock tree record of the tree stage's database in both modes: the spread of clock arrivals over the
 # leaves, gated and ungated, and the hold buffers by unit and kind of endpoint, for the run records
 tree-record: $(BUILD)/cts.odb
-	@mkdir -p $(BUILD)/reports
-	for mode in func shift; do \
-	  ODB=$(BUILD)/cts.odb SDC=constraints/apc_$$mode.sdc MODE=$$mode $(OPENROAD) scripts/tree_record.tcl \
-	    > $(BUILD)/reports/tree_record_$$mode.txt 2>&1 || (tail -20 $(BUILD)/reports/tree_record_$$mode.txt; exit 1); \
-	  grep '^tree_record:' $(BUILD)/reports/tree_record_$$mode.txt; \
-	done
+	$(call both_modes,tree_record,ODB=$(BUILD)/cts.odb,tree_record)
+
+# The same on the final database with its SPEF: the register clock arrivals that the integration notes give
+tree-record-final: $(BUILD)/final.odb
+	$(call both_modes,tree_record,ODB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef,tree_record_final)
 
 # Scan inputs of the final database in both modes: how many have a clock at their flop, and the worst
 # setup at SS and hold at FF over them, for the run records
 scan-inputs: $(BUILD)/final.odb
-	@mkdir -p $(BUILD)/reports
-	for mode in func shift; do \
-	  ODB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef SDC=constraints/apc_$$mode.sdc MODE=$$mode $(OPENROAD) scripts/scan_inputs.tcl \
-	    > $(BUILD)/reports/scan_inputs_$$mode.txt 2>&1 || (tail -20 $(BUILD)/reports/scan_inputs_$$mode.txt; exit 1); \
-	  grep '^scan_inputs:' $(BUILD)/reports/scan_inputs_$$mode.txt; \
-	done
+	$(call both_modes,scan_inputs,ODB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef,scan_inputs)
 
 # Layout picture of the final database for the README
 picture: $(OUT)/final.odb

@@ -22,7 +22,8 @@ compute ports cross a routing channel to the east, so they are budgeted with
 0.096 um, on M4 on the west and east edges and on M5 on the north and south
 edges. The figures below are for a copy in R0, from the LEF abstract of run
 r22, and give the low edge of each pin shape (``make pin-table`` writes the
-table from the abstract). The floorplan places ``clk`` on
+table from the abstract). The table written from r27's abstracts of the base
+and of the ECO (``build/apc`` and ``build/eco``) is the same. The floorplan places ``clk`` on
 the M5 track nearest the centre line of the channel between the two tag
 columns, and ``rst_n`` 0.48 um east of it. The pin placer puts the others
 beside the cells that use them.
@@ -285,21 +286,32 @@ In the shift mode both clocks run at 10 ns and every budget is 4,000 ps.
 
 The clock insertion delay of each tree is in the Liberty model as the minimum
 and maximum clock tree path of the clock pin. The figures below are the
-register clock arrivals in sign-off's timing of run r22 and were not
-measured again for release 1.3, whose model carries its own.
+register and SRAM clock arrivals of run r27's final database with its SPEF
+in the functional mode (``make tree-record-final``): the late arrival at SS
+and the early arrival at FF, with the constraints' derates and their
+driving cell (``BUFx4_ASAP7_75t_L``) on the clock ports. The model's clock
+tree paths have neither (221.7 to 322.0 ps for ``clk`` at SS in r27's
+``apc_ss.lib``). The arrivals are not from ``signoff``'s own extraction. The ECO of release 1.3
+leaves the clock tree as it is (``signoff``'s ``frozen`` check, 14 of 14
+in r27).
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - SS, min to max (ps)
-     - FF, min to max (ps)
+     - SS late, min to max (ps)
+     - FF early, min to max (ps)
    * - ``clk``
-     - 254 to 396
-     - 155 to 245
+     - 272 to 370
+     - 139 to 201
    * - ``noc_clk``
-     - 133 to 144
-     - 77 to 84
+     - 144 to 154
+     - 73 to 78
+
+The earliest ``clk`` pins are the SRAMs' (272 to 305 ps at SS); the flops
+lie between 288 and 370 ps. In the shift mode only the ungated flops have
+an arrival in the timer (``clk`` 288 to 368 ps at SS), as the design review
+lists under Known weaknesses.
 
 Each reset is active low and is synchronized in its own domain by three
 flops, so it may be asserted and released at any time. The minimum pulse on
@@ -575,7 +587,9 @@ than its latest, so the early figures of the outputs are listed as known. At
 a neighbour's hold check the model is then optimistic by up to the amount
 listed, and the top level should take the hold figures of the outputs from
 the netlist and SPEF. In run r22 the model's early figures lay up to 20.0 ps
-(SS) and 11.7 ps (FF) above the block's, on the scheduler ready outputs.
+(SS) and 11.7 ps (FF) above the block's, on the scheduler ready outputs; in
+run r27, up to 20.0 ps (SS) and 11.8 ps (FF), for the ECO's views and the
+base's alike.
 
 What rests on estimates
 -----------------------

@@ -554,7 +554,56 @@ r27's build folder, from 15:20 to 15:43 beside r27's ECO steps::
 
 with ``record`` among the passed (every figure within 2% of the row that r27
 wrote). ``signoff run signoff/apc_eco.toml --release`` needs ``apc_eco``'s
-row, which r27 wrote at its end, and was not run in this session.
+row, which r27 wrote at its end and commit 0a1e658 added. On a clean clone
+of 0a1e658 with r27's build folder and an empty HOME, both release bars ran
+side by side from 16:49 to 17:16, after r27 had ended, each into its own
+folder (``apc_eco`` with ``-j 8``, ``apc`` with ``-j 6``)::
+
+    SIGNOFF PASS apc_eco: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS apc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``frozen`` (14 of 14), ``goals`` (15 of 15) and ``record`` (22 of 22) are
+among ``apc_eco``'s passed; its figures there are those of r27 (setup
++10.0 ps, hold +9.0 ps, 42.316 mW, 49,946 cells in its synthesis). 0a1e658
+is release 1.3.
+
+Register clock arrivals of the final database
+---------------------------------------------
+
+``make tree-record-final BUILD=...`` on r27's ``final.odb`` with its SPEF
+(after the release bars), with the constraints' derates and their driving
+cell on the clock ports: the late arrival
+at SS and the early arrival at FF of every register and SRAM clock pin
+(reports ``tree_record_final_func.txt`` and ``tree_record_final_shift.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - func
+     - SS late, min to max (ps)
+     - FF early, min to max (ps)
+   * - ``clk``, all 7,519 pins
+     - 272.3 to 369.5
+     - 139.2 to 200.7
+   * - ``clk``, 2,005 ungated flops
+     - 288.2 to 367.9
+     - 149.6 to 200.7
+   * - ``clk``, 5,506 gated flops
+     - 313.0 to 369.5
+     - 159.5 to 198.9
+   * - ``clk``, 8 SRAM pins
+     - 272.3 to 304.6
+     - 139.2 to 161.7
+   * - ``noc_clk``, all 192 pins
+     - 143.8 to 154.4
+     - 72.7 to 77.6
+
+The earliest ``clk`` pin is the first tag SRAM's, and the latest flop at SS
+is a prefetch hint register (r22's table in the integration notes gave 254 to
+396 ps at SS). In the shift mode the same 5,514 ``clk`` and 64 ``noc_clk``
+pins behind clock gates have no arrival as on the tree stage's database
+(Known weaknesses of the design review), and the ungated ones have the
+figures above.
 
 Hand-off views
 --------------
@@ -575,8 +624,6 @@ outside on r26's views.
 Not run or still open
 ---------------------
 
-- ``signoff run signoff/apc_eco.toml --release`` on r27's build, and with
-  it the commit that names release 1.3.
 - In the shift mode no gated flop or SRAM pin has a clock arrival (the case
   value on ``scan_en`` disables every clock gate's clock arc), so the shift
   paths between gated flops are timed in ``func`` only (design review,
@@ -587,6 +634,7 @@ Not run or still open
   found.
 - The directory's data paths took 272 of the tree stage's hold buffers
   (r22: 70), not analysed further.
-- The register clock arrivals in the integration notes are r22's and were
-  not measured again.
+- The register clock arrivals in the integration notes are r27's from the
+  final database with the flow's SPEF (above), not from ``signoff``'s own
+  extraction, and give the late arrival at SS and the early one at FF only.
 

@@ -1,8 +1,9 @@
-# Clock tree record of a tree-stage database (env ODB) in one mode (env MODE, with its SDC in env SDC),
-# for the run records: the spread of the clock arrivals over the tree's leaves at SS and FF, for all
-# register clock pins and for the gated and ungated ones apart, and the tree stage's hold buffers by
-# mode and unit. One mode a session. Clock wires are estimated as the tree stage estimates them. Times
-# are in ps, as the constraints set them.
+# Clock tree record in one mode (env MODE, with its SDC in env SDC), for the run records: the spread of the
+# clock arrivals over the tree's leaves at SS and FF, for all register clock pins and for the gated and
+# ungated ones apart, and the hold buffers by mode and unit. Env ODB names a tree-stage database, whose
+# clock wires are estimated as the tree stage estimates them, or, with env SPEF, a routed database read
+# with its extracted parasitics at each corner. One mode a session. Times are in ps, as the constraints
+# set them.
 source flow/platform.tcl
 set_thread_count 4
 source flow/stage.tcl
@@ -15,12 +16,19 @@ foreach name {ODB SDC MODE} {
 set mode $::env(MODE)
 read_stage $::env(ODB)
 set block [ord::get_db_block]
-source $kit_dir/setRC_m7.tcl
-set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
-estimate_parasitics -placement
-read_sdc $::env(SDC)
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)]} {
+  # A routed database: its extracted parasitics, read for each corner
+  read_sdc $::env(SDC)
+  read_spef -corner ss $::env(SPEF)
+  read_spef -corner ff $::env(SPEF)
+} else {
+  source $kit_dir/setRC_m7.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  read_sdc $::env(SDC)
+  estimate_parasitics -placement
+}
 
 # Leaves: every register and SRAM clock pin (clock gates are not leaves). The late arrival at SS and the
 # early arrival at FF of the pin's rising edge stand for its clock latency at each corner. A flop is gated
