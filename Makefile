@@ -9,7 +9,6 @@ FLOW_SDC ?= constraints/apc_func.sdc
 SDC_FILES := $(FLOW_SDC) constraints/apc_common.sdc flow/constraints.tcl flow/stage.tcl
 
 OUT := build/apc
-ECO_OUT := build/eco
 LOGS := $(OUT)/logs
 KIT := build/kit/asap7_tech_m7.lef
 RTL := $(shell test -f $(DESIGN_JSON) && python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
@@ -179,8 +178,7 @@ lef-cases:
 	$(call expect_failure,python3 scripts/check_lef_bands.py $(CASES)/lef_bands/no_size.lef,$(CASES)/lef_bands/no_size,has no SIZE)
 	$(call expect_failure,python3 scripts/check_lef_bands.py tests/cases/lef_bands/tiny_band_pin.lef,$(CASES)/lef_bands/tiny_band_pin,inside the M7 bands)
 
-# Liberty views against STA of the routed block, one corner a session. VIEWS=build/eco compares the
-# ECO's views with its own routed block.
+# Liberty views against STA of the routed block, one corner a session
 VIEWS ?= $(OUT)
 compare-views: $(VIEWS)/apc_ss.lib $(VIEWS)/apc_ff.lib scripts/compare_views_known.txt
 	@mkdir -p $(VIEWS)/logs $(VIEWS)/reports
@@ -215,7 +213,6 @@ pin-table-case:
 
 # The project's own checks on the final layout: floorplan and scan targets, four-state start, scan
 # shift, track account, cell mix and the LEF abstract. Each runs and the target fails if any failed.
-# BUILD=build/eco runs them on the ECO's layout.
 BUILD ?= $(OUT)
 own-checks: $(BUILD)/final.odb
 	@failed=""; \
@@ -228,26 +225,17 @@ own-checks: $(BUILD)/final.odb
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
 
-# Sign-off from an empty build folder on a clean checkout: the base through the flow to GDS with its
-# timing ECO and hand-off views, its signoff, own checks and worst paths, then the same for the
-# metal-only ECO on the base's final database.
+# Sign-off from an empty build folder on a clean checkout: the flow to GDS with its timing ECO and
+# hand-off views, then signoff, the own checks and the worst paths.
 # RECORD=1 makes it the run of record, whose figures signoff writes to runs/signoff.csv.
 signoff:
 	@test -z "$$(git status --porcelain --untracked-files=no)" || (echo "signoff: the checkout has changes"; exit 1)
-	rm -rf $(OUT) $(ECO_OUT) build/kit
+	rm -rf $(OUT) build/kit
 	$(MAKE) handoff
 	@status=0; \
 	signoff run signoff/apc.toml -j 8 $(if $(RECORD),--record) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) worst-paths || status=1; \
-	if $(MAKE) eco-handoff; then \
-	  signoff run signoff/apc_eco.toml -j 8 $(if $(RECORD),--record) || status=1; \
-	  $(MAKE) own-checks BUILD=$(ECO_OUT) || status=1; \
-	  $(MAKE) worst-paths BUILD=$(ECO_OUT) || status=1; \
-	else \
-	  echo "signoff: the ECO did not build"; \
-	  status=1; \
-	fi; \
 	exit $$status
 
 # Landing checks: sign-off on the sources (8 jobs) side by side with the flow through global placement and
@@ -256,9 +244,8 @@ ci:
 	$(MAKE) -j2 --output-sync=target ci-sources ci-place
 	signoff run signoff/apc.toml --early $(OUT)/global_place.odb
 
-ci-sources: $(ECO_OUT)/design.json
+ci-sources:
 	signoff run signoff/apc.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_apc
-	signoff run signoff/apc_eco.toml --only lock,design,bench -j 8 --out build/signoff/ci_apc_eco
 
 ci-place:
 	$(MAKE) global-place
@@ -361,70 +348,3 @@ power-breakdown:
 power-breakdown-case:
 	@mkdir -p $(CASES)/power_breakdown
 	$(call expect_failure,python3 scripts/power_breakdown.py tests/cases/power_breakdown/no_activity,$(CASES)/power_breakdown/no_activity,missing)
-
-# Metal-only ECO
-# The CTRL register of release 1.3 is built from spare cells on the frozen base's final database. Its RTL
-# and bench changes are patches in eco/, applied to a copy in build/eco/src, whose synthesis equiv
-# compares with the ECO's netlist.
-ECO_PATCHES := eco/ctrl_bench.patch eco/ctrl_rtl.patch
-ECO_NETLIST := eco/ctrl_netlist.txt
-
-.PHONY: eco-source eco-synth eco-metal eco-gds eco-views eco-handoff eco-picture eco-record
-
-eco-source: $(ECO_OUT)/design.json
-
-eco-synth: $(ECO_OUT)/synth.v
-
-eco-metal: $(ECO_OUT)/final.odb
-
-eco-gds: $(ECO_OUT)/final.gds
-
-eco-views: $(ECO_OUT)/apc_ss.lib $(ECO_OUT)/apc_ff.lib
-
-eco-handoff: eco-synth eco-gds eco-views $(ECO_OUT)/apc_func.sdc $(ECO_OUT)/apc_shift.sdc
-
-# Record of the metal-only ECO: the spares used with their places and distances, the changed nets by
-# layer, the vias by cut layer and the timing of the registers that the spares drive
-eco-record: $(ECO_OUT)/final.odb
-	@mkdir -p $(ECO_OUT)/reports
-	NETLIST_PATCH=$(ECO_NETLIST) SDC=$(FLOW_SDC) OUT_DIR=$(ECO_OUT) $(OPENROAD) scripts/eco_record.tcl \
-	  > $(ECO_OUT)/logs/eco_record.log 2>&1 || (tail -20 $(ECO_OUT)/logs/eco_record.log; exit 1)
-	@cat $(ECO_OUT)/reports/eco_record.txt
-
-# Layout picture of the ECO's final database, with the spare groups and those that the patch uses
-eco-picture: $(ECO_OUT)/final.odb
-	klayout -zz -r scripts/layout_picture.py -rd layout=$(ECO_OUT)/final.def -rd used=$(ECO_NETLIST) -rd out=doc/img/apc_eco_final.png
-
-$(ECO_OUT)/design.json: $(DESIGN_JSON) $(RTL) $(wildcard tb/*.sv tb/*.svh) $(ECO_PATCHES) scripts/eco_source.py
-	python3 scripts/eco_source.py --out $(ECO_OUT) $(ECO_PATCHES)
-
-$(ECO_OUT)/synth.v: $(ECO_OUT)/design.json flow/synth.tcl flow/platform.tcl $(OUT)/prefetch_depth $(KIT)
-	@mkdir -p $(ECO_OUT)/logs
-	DESIGN_JSON=$(ECO_OUT)/design.json OUT_DIR=$(ECO_OUT) PREFETCH_DEPTH=$(PREFETCH_DEPTH) TMPDIR=/tmp yosys -c flow/synth.tcl > $(ECO_OUT)/logs/synth.log
-	@grep '^synth:' $(ECO_OUT)/logs/synth.log
-
-# Patch, then the changed nets alone routed on M1 to M3 with every other net held, then the views
-ECO_LAYERS := M1 V1 M2 V2 M3
-
-$(ECO_OUT)/eco_patched.odb: $(OUT)/final.odb $(ECO_NETLIST) flow/eco_patch.tcl
-	@mkdir -p $(ECO_OUT)/logs
-	NETLIST_PATCH=$(ECO_NETLIST) ECO_LAYERS="$(ECO_LAYERS)" $(OPENROAD) flow/eco_patch.tcl 2>&1 | tee $(ECO_OUT)/logs/eco_patch.log | grep '^eco_metal:\|ERROR'
-
-$(ECO_OUT)/eco_wires.txt: $(ECO_OUT)/eco_patched.odb flow/eco_metal_route.tcl flow/eco_metal_wires.tcl
-	ECO_DEF=$(ECO_OUT)/eco_patched.def ECO_NETS=$(ECO_OUT)/eco_nets.txt ECO_LAYERS="$(ECO_LAYERS)" ECO_WIRES=$@ \
-	  $(OPENROAD) flow/eco_metal_route.tcl > $(ECO_OUT)/logs/eco_metal_route.log 2>&1 || (tail -20 $(ECO_OUT)/logs/eco_metal_route.log; exit 1)
-	@grep '^eco_metal:' $(ECO_OUT)/logs/eco_metal_route.log
-
-$(ECO_OUT)/eco_routed.odb: $(ECO_OUT)/eco_wires.txt flow/eco_metal_splice.tcl flow/eco_metal_wires.tcl
-	ECO_IN=$(ECO_OUT)/eco_patched.odb ECO_LAYERS="$(ECO_LAYERS)" ECO_WIRES=$< ECO_OUT=$@ \
-	  $(OPENROAD) flow/eco_metal_splice.tcl > $(ECO_OUT)/logs/eco_metal_splice.log 2>&1 || (tail -20 $(ECO_OUT)/logs/eco_metal_splice.log; exit 1)
-	@grep '^eco_metal:' $(ECO_OUT)/logs/eco_metal_splice.log
-
-$(ECO_OUT)/final.odb: $(ECO_OUT)/eco_routed.odb flow/eco_finish.tcl flow/final_views.tcl $(SDC_FILES)
-	SDC=$(FLOW_SDC) $(OPENROAD) flow/eco_finish.tcl 2>&1 | tee $(ECO_OUT)/logs/eco_finish.log | grep '^eco_metal:\|ERROR'
-
-$(ECO_OUT)/apc_%.lib: $(ECO_OUT)/final.odb flow/views.tcl $(SDC_FILES)
-	OUT_DIR=$(ECO_OUT) CORNER=$(shell echo $* | tr a-z A-Z) SDC=$(FLOW_SDC) $(OPENROAD) flow/views.tcl > $(ECO_OUT)/logs/views_$*.log 2>&1 || (tail -20 $(ECO_OUT)/logs/views_$*.log; exit 1)
-
-$(ECO_OUT)/apc_%.sdc: $(ECO_OUT)/final.odb flow/views.tcl constraints/apc_%.sdc constraints/apc_common.sdc flow/stage.tcl
-	OUT_DIR=$(ECO_OUT) MODE=$* $(OPENROAD) flow/views.tcl > $(ECO_OUT)/logs/views_$*_sdc.log 2>&1 || (tail -20 $(ECO_OUT)/logs/views_$*_sdc.log; exit 1)

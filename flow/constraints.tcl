@@ -24,13 +24,4 @@ proc read_constraints {} {
   # Shift paths are live only with scan enable at 1, which is the shift mode at 10 ns, where sign-off
   # times them. Here they keep their hold check but get no setup repair at the functional period.
   set_false_path -setup -to [get_pins */SI]
-
-  # Setup margin for the metal-only ECO of release 1.3, which puts a spare gate and its wires in front
-  # of these registers after the freeze, when nothing can be resized. In a trial on r23's base the ECO
-  # took 88.5 ps of setup slack from the offer register and 55.5 ps from WB's status bit 0, so they are
-  # repaired here with 80 and 60 ps beyond the clock's 35 ps of setup uncertainty. A pin's uncertainty
-  # takes the place of its clock's in OpenSTA. Sign-off reads the constraints without these margins.
-  set_clock_uncertainty -setup 115 [get_pins u_prefetch.offer_fresh_reg/CLK]
-  set_clock_uncertainty -setup 95 [get_pins {u_directory.wb_status[0]_reg/CLK u_directory.wb_status[1]_reg/CLK
-    u_directory.wb_status[2]_reg/CLK}]
 }

@@ -142,6 +142,7 @@ module apc #(
   logic                     reg_wr_en;
   logic [CFG_ADDR_BITS-1:0] reg_wr_addr;
   logic [CFG_DATA_BITS-1:0] reg_wr_data;
+  logic                     pf_off;
 
   apc_prefetch #(
     .PREFETCH_DEPTH(PREFETCH_DEPTH)
@@ -169,6 +170,7 @@ module apc #(
     .pf_done_tenant  (pf_done_tenant),
     .pf_cpl_valid    (pf_cpl_valid),
     .pf_cpl_tenant   (pf_cpl_tenant),
+    .pf_off          (pf_off),
     .reg_addr        (reg_addr),
     .reg_rdata       (pf_reg_rdata),
     .reg_hit         (pf_reg_hit),
@@ -309,7 +311,8 @@ module apc #(
     .fill_reg_hit    (fill_reg_hit),
     .reg_wr_en       (reg_wr_en),
     .reg_wr_addr     (reg_wr_addr),
-    .reg_wr_data     (reg_wr_data)
+    .reg_wr_data     (reg_wr_data),
+    .pf_off          (pf_off)
   );
 
   // Responses

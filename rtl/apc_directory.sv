@@ -63,7 +63,10 @@ module apc_directory
   input  logic                      fill_reg_hit,
   output logic                      reg_wr_en,
   output logic [CFG_ADDR_BITS-1:0]  reg_wr_addr,
-  output logic [CFG_DATA_BITS-1:0]  reg_wr_data
+  output logic [CFG_DATA_BITS-1:0]  reg_wr_data,
+
+  // prefetch control
+  output logic                      pf_off
 );
 
   // IS stage
@@ -419,8 +422,10 @@ module apc_directory
   logic        cfg_writable;
   logic [2:0]  status;
 
-  assign cfg_mapped = !cmp_op.cfg_addr[11] || (cmp_op.cfg_addr[10:6] == 5'd0 && (!cmp_op.cfg_addr[5] || cmp_op.cfg_addr[4:2] == 3'd0));
-  assign cfg_writable = !cmp_op.cfg_addr[11] || cmp_op.cfg_addr[10:4] == 7'd0;
+  // Writability only matters for a mapped address, and of those only CTRL
+  // has address bits 11, 5 and 2 all set.
+  assign cfg_mapped = !cmp_op.cfg_addr[11] || (cmp_op.cfg_addr[10:6] == 5'd0 && (!cmp_op.cfg_addr[5] || cmp_op.cfg_addr[4:0] <= REG_CTRL[4:0]));
+  assign cfg_writable = !cmp_op.cfg_addr[11] || cmp_op.cfg_addr[10:4] == 7'd0 || (cmp_op.cfg_addr & REG_CTRL) == REG_CTRL;
 
   always_comb begin
     status = STATUS_ERROR;
@@ -654,12 +659,23 @@ module apc_directory
   // Registers are read and written in WB, so a read sees every earlier write
   logic [CFG_DATA_BITS-1:0] reg_rdata;
   logic                     underflow_hit;
+  logic                     ctrl_hit;
+  logic                     ctrl_write;
+  logic                     ctrl_read;
 
   assign reg_addr = wb_op.cfg_addr;
   assign reg_wr_en = wb_valid && wb_op.kind == KIND_CFG_WRITE && wb_op.cfg_addr[11:4] == REG_QUOTA[11:4];
   assign reg_wr_addr = wb_op.cfg_addr;
   assign reg_wr_data = wb_op.cfg_data;
   assign underflow_hit = wb_op.cfg_addr == REG_REL_UNDERFLOW;
+
+  // CTRL in WB
+  // Only configuration accesses get CFG_DONE (status bits 2 and 0 set, as no
+  // status is 7), and of the addresses with bits 11, 5 and 2 set only CTRL is
+  // mapped. Kind bit 0 then tells CFG_WRITE from CFG_READ.
+  assign ctrl_hit = (wb_op.cfg_addr & REG_CTRL) == REG_CTRL && wb_status[2] && wb_status[0];
+  assign ctrl_write = wb_valid && ctrl_hit && wb_op.kind[0];
+  assign ctrl_read = wb_valid && ctrl_hit && !wb_op.kind[0];
 
   always_comb begin
     reg_rdata = '0;
@@ -687,6 +703,15 @@ module apc_directory
     end
   end
 
+  // Prefetch control
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pf_off <= 1'b0;
+    end else if (ctrl_write) begin
+      pf_off <= wb_op.cfg_data[0];
+    end
+  end
+
   // Response
   logic [15:0] payload;
 
@@ -700,7 +725,8 @@ module apc_directory
   end
 
   assign wb_resp_valid = wb_valid && (wb_op.kind == KIND_LOOKUP || wb_op.kind == KIND_CFG_WRITE || wb_op.kind == KIND_CFG_READ || wb_op.kind == KIND_BAD);
-  assign wb_resp_data = {9'd0, payload, wb_status, wb_op.id};
+  // A read of CTRL finds no other register and returns PF_OFF in bit 0
+  assign wb_resp_data = {9'd0, payload | {15'd0, ctrl_read && pf_off}, wb_status, wb_op.id};
 
   // WB2 stage
 

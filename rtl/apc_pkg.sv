@@ -64,6 +64,7 @@ package apc_pkg;
   localparam logic [11:0] REG_HINT_DROP = 12'h821;
   localparam logic [11:0] REG_REL_UNDERFLOW = 12'h822;
   localparam logic [11:0] REG_FILLS = 12'h823;
+  localparam logic [11:0] REG_CTRL = 12'h824;
   localparam logic [7:0] QUOTA_RESET = 8'd8;
 
   // Operation kinds in the directory pipeline

@@ -47,6 +47,7 @@ module apc_prefetch
   input  logic [TENANT_BITS-1:0]   pf_cpl_tenant,
 
   // configuration registers
+  input  logic                     pf_off,
   input  logic [CFG_ADDR_BITS-1:0] reg_addr,
   output logic [CFG_DATA_BITS-1:0] reg_rdata,
   output logic                     reg_hit,
@@ -370,7 +371,9 @@ module apc_prefetch
   // insert ahead of the offer, a new demand step or a quota change on the same
   // edge could make the registered offer stale, so it is then withheld for a
   // cycle. An insert behind it cannot, and neither can the removal of a marked
-  // hint, because its slot follows the move.
+  // hint, because its slot follows the move. PF_OFF withholds the offer for
+  // as long as it is set. It acts here and not on pf_valid, because the path
+  // from the offer to issue has no slack left.
   logic                    offer_valid;
   logic                    offer_fresh;
   logic                    offer_late;
@@ -391,7 +394,7 @@ module apc_prefetch
       if (new_offer) begin
         offer_valid <= node_valid[1];
       end
-      offer_fresh <= !(insert_before_offer || quota_moved || quota_reached || demand_step_load);
+      offer_fresh <= !(insert_before_offer || quota_moved || quota_reached || demand_step_load || pf_off);
     end
   end
 

@@ -1,6 +1,4 @@
 # Floorplan picture of a placed or routed DEF: klayout -zz -r scripts/layout_picture.py -rd layout=DEF -rd out=PNG
-# With -rd used=PATCH (a netlist patch as flow/eco_patch.tcl reads it), spare groups that the patch
-# connects are marked apart from the others.
 import os
 import re
 import pya
@@ -75,7 +73,6 @@ m7_straps = layer("M7 straps", 0xe08a1e)
 band_edges = layer("M7 band edges", 0xd07a10, pattern=1, line_style=3)
 die_frame = layer("die", 0x000000, pattern=1, width=2)
 spare_marks = layer("spare groups", 0x2ca02c, 0x145214, width=2)
-used_marks = layer("spare groups used", 0xd62728, 0x6b1010, width=2)
 macro_text = layer("macro names", 0xffffff)
 plates = layer("plates", 0xffffff, 0x1d2840)
 text = layer("text", 0x202020)
@@ -158,23 +155,11 @@ for instance in top.each_inst():
         if match:
             spare_groups[match.group(1)] = spare_groups.get(match.group(1), pya.Box()) + box
 
-# Spare groups as squares of 3 um on their centre, the used ones apart
-used_groups = set()
-if "used" in globals() and used:
-    with open(used) as patch:
-        for line in patch:
-            line = line.split("#")[0].split()
-            if line:
-                match = re.match(r"(spare_\d+)_", line[0])
-                if match:
-                    used_groups.add(match.group(1))
-    unknown = used_groups - set(spare_groups)
-    if unknown:
-        raise RuntimeError("the patch names spare groups that %s lacks: %s" % (layout, " ".join(sorted(unknown))))
+# Spare groups as squares of 3 um on their centre
 for group, box in spare_groups.items():
     centre = box.center()
     mark = pya.Box(centre.x - um(1.5), centre.y - um(1.5), centre.x + um(1.5), centre.y + um(1.5))
-    (used_marks if group in used_groups else spare_marks).insert(mark)
+    spare_marks.insert(mark)
 
 # A name goes across the macro, along it, or on a plate beside it when the macro is too narrow
 label_height = 3.2
@@ -208,8 +193,6 @@ entries = [
 ]
 if spare_groups:
     entries.append(("box", spare_marks, "spare group"))
-if used_groups:
-    entries.append(("box", used_marks, "spare group used by the ECO"))
 legend_height = 3.0
 x = die.left + um(1.0)
 y = die.bottom - um(5.0)

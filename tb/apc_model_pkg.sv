@@ -21,6 +21,7 @@ package apc_model_pkg;
   localparam int REG_HINT_DROP = 12'h821;
   localparam int REG_REL_UNDERFLOW = 12'h822;
   localparam int REG_FILLS = 12'h823;
+  localparam int REG_CTRL = 12'h824;
 
   localparam int FILL_TAGS = 64;
 
@@ -47,6 +48,16 @@ package apc_model_pkg;
   // after the response.
   localparam int RETIRE_BUSY = 120;
   localparam int RETIRE_DONE = 800;
+
+  // A CTRL write accepted on edge A leaves WB on A + 4 at the earliest, and its
+  // response is taken three edges after that at the earliest. The new PF_OFF
+  // governs the slots from the second edge after WB, so from A + CTRL_FIRST_SLOT
+  // at the earliest and surely from R - CTRL_SURE_SLOT for a response taken on R.
+  // A prefetch loaded into IS on edge e reaches the DMA port after e + PREFETCH_TO_DESC.
+  localparam int CTRL_FIRST_SLOT = 6;
+  localparam int CTRL_SURE_SLOT = 1;
+  localparam int PREFETCH_TO_DESC = 3;
+  localparam longint NEVER = 64'h4000_0000_0000_0000;
 
   typedef enum bit [1:0] {NO = 0, YES = 1, MAYBE = 2} tri_t;
 
@@ -236,6 +247,11 @@ package apc_model_pkg;
     bit [63:0] desc[512];
     bit [7:0] quota[16];
 
+    // CTRL, and the spans of edges on which PF_OFF surely bars every prefetch
+    bit [15:0] ctrl = '0;
+    longint barred_from[$];
+    longint barred_to[$];
+
     // Directory, one entry per frame
     bit tag_valid[1024];
     bit tag_unknown[1024];
@@ -305,6 +321,9 @@ package apc_model_pkg;
     function void reset_all();
       foreach (desc[i]) desc[i] = '0;
       foreach (quota[i]) quota[i] = 8'd8;
+      ctrl = '0;
+      barred_from.delete();
+      barred_to.delete();
       for (int f = 0; f < 1024; f++) begin
         tag_valid[f] = 0;
         tag_unknown[f] = 0;
@@ -878,6 +897,9 @@ package apc_model_pkg;
       end else if (address < REG_INUSE) begin
         expect_plain(r, status, field, CFG_DONE, $sformatf("QUOTA write 0x%03h", address));
         quota[address[3:0]] = value[7:0];
+      end else if (address == REG_CTRL) begin
+        expect_plain(r, status, field, CFG_DONE, $sformatf("CTRL write 0x%04h", value));
+        write_ctrl(r.t_accept, t_response, value);
       end else begin
         expect_plain(r, status, field, ERROR, $sformatf("write of read-only or unmapped address 0x%03h", address));
       end
@@ -918,6 +940,8 @@ package apc_model_pkg;
           if (underflow_times[i] < e_hi) hi++;
         end
         expect_range(r, status, field, lo, hi, "REL_UNDERFLOW");
+      end else if (address == REG_CTRL) begin
+        expect_value(r, status, field, ctrl, "CTRL read");
       end else if (address == REG_FILLS) begin
         tri_t held;
         busy_bounds(e_lo, e_hi, lo, hi);
@@ -929,6 +953,31 @@ package apc_model_pkg;
       end else begin
         expect_plain(r, status, field, ERROR, $sformatf("read of unmapped address 0x%03h", address));
       end
+    endfunction
+
+    // Only PF_OFF is stored. A span opens where a set surely governs and closes
+    // before the first slot that the clear may govern.
+    function void write_ctrl(longint t_accept, longint t_response, bit [15:0] value);
+      if (value[0] && !ctrl[0]) begin
+        barred_from.push_back(t_response - CTRL_SURE_SLOT);
+        barred_to.push_back(NEVER);
+      end else if (!value[0] && ctrl[0] && barred_to.size() > 0) begin
+        barred_to[$] = t_accept + CTRL_FIRST_SLOT - 1;
+        if (barred_to[$] < barred_from[$]) begin
+          void'(barred_from.pop_back());
+          void'(barred_to.pop_back());
+        end
+      end
+      ctrl = {15'h0000, value[0]};
+    endfunction
+
+    // Whether PF_OFF bars every edge from e_lo to e_hi
+    function bit prefetch_barred(longint e_lo, longint e_hi);
+      if (e_hi < e_lo) return 0;
+      foreach (barred_from[i]) begin
+        if (barred_from[i] <= e_lo && e_hi <= barred_to[i]) return 1;
+      end
+      return 0;
     endfunction
 
     function void expect_value(request_t r, int status, bit [15:0] field, bit [15:0] want, string what);
@@ -1139,6 +1188,9 @@ package apc_model_pkg;
           if (pinned_surely(d.frame))
             fail($sformatf("prefetch of (%0d, 0x%03h) evicted frame 0x%03h, which holds %0d pins", adapter, page, d.frame,
                            pins_held(d.frame)));
+          if (prefetch_barred(hints[i].t_accept + 2, d.t_seen - PREFETCH_TO_DESC))
+            fail($sformatf("prefetch of (%0d, 0x%03h) seen at the DMA port on cycle %0d, with PF_OFF at 1 since before its hint came on cycle %0d",
+                           adapter, page, d.t_seen, hints[i].t_accept));
           if (frame_fill[d.frame] != null) begin
             if (fill_open(frame_fill[d.frame]) && frame_fill[d.frame].key != f.key)
               fail($sformatf("prefetch of (%0d, 0x%03h) took frame 0x%03h while its fill is still open", adapter, page, d.frame));

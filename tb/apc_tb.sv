@@ -92,6 +92,7 @@ module apc_tb;
   real ticket_time[int];
   bit [47:0] hint_queue[$];
   bit hint_fired = 0;
+  longint hint_log[$];
 
   // compute side
   int held[$];
@@ -238,6 +239,7 @@ module apc_tb;
       model.on_hint(sched_hint_data, cycle);
       hint_fired = 1;
       hint_count++;
+      hint_log.push_back(cycle);
     end
     if (cmp_rel_valid && cmp_rel_ready) begin
       void'(model.on_release(int'(cmp_rel_data[9:0]), cycle));
@@ -329,10 +331,11 @@ module apc_tb;
   always @(negedge clk) begin
     if (req_fired || !sched_req_valid) begin
       req_fired = 0;
+      // an item without a ticket leaves the port idle for one cycle
       if (req_queue.size() > 0) begin
         req_current = req_queue.pop_front();
         sched_req_data = req_current.data;
-        sched_req_valid = 1'b1;
+        sched_req_valid = req_current.ticket != 0;
       end else begin
         sched_req_valid = 1'b0;
       end
@@ -633,6 +636,13 @@ module apc_tb;
     item.data[11:0] = 12'(item.ticket);
     req_queue.push_back(item);
     return item.ticket;
+  endfunction
+
+  function automatic void push_gap();
+    req_item_t item;
+    item.ticket = 0;
+    item.data = '0;
+    req_queue.push_back(item);
   endfunction
 
   function automatic int push_lookup(int adapter, int page);

@@ -88,9 +88,9 @@
     else if (pick < 40) void'(push_cfg_write(REG_INUSE + random_in(0, 19), 1));
     else if (pick < 60) void'(push_cfg_read(random_in(0, 12'h7FF)));
     else if (pick < 70) void'(push_cfg_read(REG_QUOTA + random_in(0, 31)));
-    else if (pick < 85) void'(push_cfg_read(REG_STALE_CPL + random_in(0, 3)));
-    else if (pick < 92) void'(push_cfg_read(random_in(12'h824, 12'hFFF)));
-    else if (pick < 96) void'(push_cfg_write(random_in(12'h824, 12'hFFF), 1));
+    else if (pick < 85) void'(push_cfg_read(REG_STALE_CPL + random_in(0, 4)));
+    else if (pick < 92) void'(push_cfg_read(random_in(12'h825, 12'hFFF)));
+    else if (pick < 96) void'(push_cfg_write(random_in(12'h825, 12'hFFF), 1));
     else void'(push_reserved(int'($urandom)));
   endfunction
 
@@ -568,6 +568,7 @@
     int tickets[64];
     int misses[64];
     int pages[8];
+    int ctrl_values[4] = '{16'h0001, 16'h0000, 16'hFFFF, 16'hFFFE};
 
     write_desc(4, 32'h0040_0000, 0, 4);
     write_desc(9, 32'h0090_0000, 0, 5);
@@ -584,13 +585,21 @@
       wait_outcome(t, o);
       expect_outcome(o, ERROR, -1, "reserved opcode");
     end
-    cfg_read(12'h824, value);
+    cfg_read(12'h825, value);
     cfg_read(12'hFFF, value);
     cfg_write(12'h830, 1);
     cfg_write(12'h9AB, 1);
     for (int address = REG_INUSE; address <= REG_FILLS; address++) begin
       if (address == REG_INUSE || address == REG_INUSE + 15 || address >= REG_STALE_CPL) cfg_write(address, 16'h00FF);
     end
+
+    // CTRL from reset, read back right behind each write, reserved bits not stored
+    cfg_read(REG_CTRL, value);
+    foreach (ctrl_values[i]) begin
+      void'(push_cfg_write(REG_CTRL, ctrl_values[i]));
+      void'(push_cfg_read(REG_CTRL));
+    end
+    wait_idle(10);
 
     // reserved descriptor bits are dropped and the version is read only
     cfg_write(4 * 4 + 2, 16'hFF8F);
@@ -1380,6 +1389,9 @@
     picks_behind_blocked(depth, drops);
     late_hints_behind_blocked(depth);
     hint_stream();
+    pf_off_first_slots();
+    pf_off_full_queue(depth);
+    pf_off_hint_stream();
   endtask
 
   // A hint on every cycle for 500 cycles beside a demand lookup every four cycles. The
@@ -1427,6 +1439,343 @@
     wait_fills_done();
     cfg_read(REG_HINT_DROP, value);
     model.settle_hints(int'(value));
+    release_all();
+  endtask
+
+  // PF_OFF
+
+  function automatic int prefetches_since(int mark, bit [31:0] base);
+    int count;
+    count = 0;
+    for (int i = mark; i < desc_log.size(); i++) if (desc_log[i].address[43:32] == base[31:20]) count++;
+    return count;
+  endfunction
+
+  // Prefetch descriptors of an adapter since mark, in issue order
+  function automatic void expect_prefetch_pages(int mark, bit [31:0] base, int pages[$], string what);
+    bit [43:0] seen[$];
+    for (int i = mark; i < desc_log.size(); i++) if (desc_log[i].address[43:32] == base[31:20]) seen.push_back(desc_log[i].address);
+    if (seen.size() != pages.size()) begin
+      fail($sformatf("%s: %0d prefetch descriptors, expected %0d", what, seen.size(), pages.size()));
+      return;
+    end
+    foreach (pages[i]) begin
+      if (seen[i] != hbm_address(base, 12'(pages[i]), 0))
+        fail($sformatf("%s: prefetch %0d fetched address 0x%011h, expected page 0x%03h", what, i, seen[i], pages[i]));
+    end
+  endfunction
+
+  // A CTRL write with register reads behind it on consecutive cycles. The write
+  // is accepted on edge A, and slot A + reads + 2 is the only one left open to a
+  // prefetch until six slots later. The INUSE read right behind that slot shows
+  // whether a prefetch took it. Hints pushed with the train arrive within an
+  // edge of A, too late for any slot ahead of the write.
+  task automatic ctrl_train(int value, int reads, int tenant, int inuse, int first_hint);
+    outcome_t o;
+    int first;
+    int last;
+    longint open_slot;
+    model.inuse_exact = 1;
+    model.inuse_expect[tenant] = inuse;
+    first = push_cfg_write(REG_CTRL, value);
+    repeat (reads) void'(push_cfg_read(REG_CTRL));
+    push_gap();
+    void'(push_cfg_read(REG_INUSE + tenant));
+    repeat (4) last = push_cfg_read(REG_CTRL);
+    wait_outcome(last, o);
+    model.inuse_exact = 0;
+
+    open_slot = ticket_cycle[first] + reads + 2;
+    for (int i = 1; i <= reads + 5; i++) begin
+      if (ticket_cycle[first + i] != ticket_cycle[first] + i + (i > reads ? 1 : 0))
+        fail($sformatf("bench error: request %0d behind the CTRL write came on cycle %0d, the write on %0d", i,
+                       ticket_cycle[first + i], ticket_cycle[first]));
+    end
+    if (first_hint >= 0 && first_hint < hint_log.size()) begin
+      if (hint_log[first_hint] < ticket_cycle[first] - 1 || hint_log[first_hint] + 2 > open_slot)
+        fail($sformatf("bench error: the hint came on cycle %0d, the CTRL write on %0d", hint_log[first_hint], ticket_cycle[first]));
+    end
+  endtask
+
+  // The first slot that a write of CTRL governs, in both directions, with a
+  // hint on offer, with a prefetch already in IS and with a late hint on offer.
+  // Fills are held, so INUSE counts every prefetch issued.
+  task automatic pf_off_first_slots();
+    outcome_t o;
+    bit [15:0] value;
+    bit [31:0] base;
+    int pages[$];
+    int mark;
+    int drops;
+    int hints;
+
+    base = 32'h0310_0000;
+    write_desc(30, base, 0, 11);
+    cfg_write(REG_QUOTA + 11, 255);
+    step_now = 16'h3000;
+    lookup(1, 12'h002, o);
+    wait_fills_done();
+    release_all();
+    cfg_read(REG_HINT_DROP, value);
+    drops = int'(value);
+    mark = desc_log.size();
+    dma_hold = 1;
+
+    // set, slot A + 5 open: the hint on offer still goes, the one behind it does not
+    hints = hint_log.size();
+    push_hint(16'h3100, 11, 30, 1);
+    push_hint(16'h3101, 11, 30, 2);
+    ctrl_train(1, 3, 11, 1, hints);
+    tick(40);
+    pages.push_back(1);
+    expect_prefetch_pages(mark, base, pages, "PF_OFF set with a hint on offer and slot A + 5 open");
+
+    // clear, slot A + 5 open: still barred
+    ctrl_train(0, 3, 11, 1, -1);
+    tick(40);
+    pages.push_back(2);
+    expect_prefetch_pages(mark, base, pages, "PF_OFF cleared with slot A + 5 open");
+
+    // set, slot A + 6 open: nothing goes
+    hints = hint_log.size();
+    push_hint(16'h3102, 11, 30, 3);
+    push_hint(16'h3103, 11, 30, 4);
+    ctrl_train(1, 4, 11, 2, hints);
+    tick(40);
+    expect_prefetch_pages(mark, base, pages, "PF_OFF set with a hint on offer and slot A + 6 open");
+
+    // clear, slot A + 6 open: the first prefetch goes there
+    ctrl_train(0, 4, 11, 3, -1);
+    tick(40);
+    pages.push_back(3);
+    pages.push_back(4);
+    expect_prefetch_pages(mark, base, pages, "PF_OFF cleared with slot A + 6 open");
+
+    // set with a prefetch loaded into IS on edge A + 3, which must go on
+    hints = hint_log.size();
+    push_hint(16'h3104, 11, 30, 5);
+    push_hint(16'h3105, 11, 30, 6);
+    ctrl_train(1, 1, 11, 5, hints);
+    tick(40);
+    pages.push_back(5);
+    expect_prefetch_pages(mark, base, pages, "PF_OFF set with a prefetch in IS");
+
+    // the fills complete and return INUSE, and the hint left queued stays there
+    dma_hold = 0;
+    wait_fills_done();
+    model.inuse_exact = 1;
+    model.inuse_expect[11] = 0;
+    cfg_read(REG_INUSE + 11, value);
+    model.inuse_exact = 0;
+    tick(40);
+    expect_prefetch_pages(mark, base, pages, "prefetches once the fills issued before PF_OFF completed");
+
+    // late hints wait while PF_OFF is 1 and are dropped once it is cleared
+    push_hint(16'h2F00, 11, 30, 7);
+    push_hint(16'h2F01, 11, 30, 8);
+    wait_idle(40);
+    model.hint_drop_lo = drops;
+    model.hint_drop_hi = drops;
+    cfg_read(REG_HINT_DROP, value);
+    cfg_write(REG_CTRL, 0);
+    wait_idle(40);
+    drops += 2;
+    model.hint_drop_lo = drops;
+    model.hint_drop_hi = drops;
+    cfg_read(REG_HINT_DROP, value);
+    pages.push_back(6);
+    expect_prefetch_pages(mark, base, pages, "prefetches behind two late hints once PF_OFF was cleared");
+    wait_fills_done();
+
+    // set, slot A + 5 open: the late hint on offer is dropped there
+    dma_hold = 1;
+    hints = hint_log.size();
+    push_hint(16'h2F02, 11, 30, 9);
+    push_hint(16'h3106, 11, 30, 10);
+    ctrl_train(1, 3, 11, 0, hints);
+    tick(40);
+    drops += 1;
+    model.hint_drop_lo = drops;
+    model.hint_drop_hi = drops;
+    cfg_read(REG_HINT_DROP, value);
+    expect_prefetch_pages(mark, base, pages, "PF_OFF set with a late hint on offer and slot A + 5 open");
+    cfg_write(REG_CTRL, 0);
+    tick(40);
+    pages.push_back(10);
+    expect_prefetch_pages(mark, base, pages, "prefetch behind a late hint once PF_OFF was cleared");
+
+    // set, slot A + 6 open: the late hint on offer stays
+    hints = hint_log.size();
+    push_hint(16'h2F03, 11, 30, 11);
+    push_hint(16'h3107, 11, 30, 12);
+    ctrl_train(1, 4, 11, 1, hints);
+    tick(40);
+    model.hint_drop_lo = drops;
+    model.hint_drop_hi = drops;
+    cfg_read(REG_HINT_DROP, value);
+    cfg_write(REG_CTRL, 0);
+    tick(40);
+    drops += 1;
+    model.hint_drop_lo = drops;
+    model.hint_drop_hi = drops;
+    cfg_read(REG_HINT_DROP, value);
+    pages.push_back(12);
+    expect_prefetch_pages(mark, base, pages, "PF_OFF set with a late hint on offer and slot A + 6 open");
+
+    dma_hold = 0;
+    wait_fills_done();
+    model.settle_hints(drops);
+    model.inuse_exact = 1;
+    model.inuse_expect[11] = 0;
+    cfg_read(REG_INUSE + 11, value);
+    model.inuse_exact = 0;
+  endtask
+
+  // With PF_OFF at 1 a full queue still takes hints, keeps them sorted and
+  // pushes out or drops the surplus. Once it is cleared the prefetches leave
+  // in step order.
+  task automatic pf_off_full_queue(int depth);
+    bit [15:0] value;
+    bit [31:0] base;
+    queued_hint_t arrivals[$];
+    queued_hint_t queue[$];
+    int order[60];
+    int pages[$];
+    int drops;
+    int mark;
+    int guard;
+
+    base = 32'h0310_0000;
+    cfg_read(REG_HINT_DROP, value);
+    drops = int'(value);
+    cfg_write(REG_CTRL, 1);
+    for (int i = 0; i < 60; i++) order[i] = i;
+    for (int i = 59; i > 0; i--) begin
+      int j;
+      int swap;
+      j = random_in(0, i);
+      swap = order[i];
+      order[i] = order[j];
+      order[j] = swap;
+    end
+    mark = desc_log.size();
+    for (int i = 0; i < 60; i++) begin
+      queued_hint_t hint;
+      hint.step = 16'h3400 + 16'(4 * order[i]);
+      hint.page = 12'h100 + order[i];
+      arrivals.push_back(hint);
+      push_hint(int'(hint.step), 11, 30, hint.page);
+    end
+    wait_idle(100);
+    foreach (arrivals[i]) drops += insert_hint(queue, arrivals[i], depth);
+    model.hint_drop_lo = drops;
+    model.hint_drop_hi = drops;
+    cfg_read(REG_HINT_DROP, value);
+    model.inuse_exact = 1;
+    model.inuse_expect[11] = 0;
+    cfg_read(REG_INUSE + 11, value);
+    expect_equal(prefetches_since(mark, base), 0, "prefetch descriptors from a full queue with PF_OFF at 1");
+
+    dma_hold = 1;
+    cfg_write(REG_CTRL, 0);
+    for (guard = 0; prefetches_since(mark, base) < depth && guard < 2000; guard++) tick(1);
+    tick(30);
+    foreach (queue[i]) pages.push_back(queue[i].page);
+    expect_prefetch_pages(mark, base, pages, "prefetches of a queue filled with PF_OFF at 1");
+    model.inuse_expect[11] = depth;
+    cfg_read(REG_INUSE + 11, value);
+    dma_hold = 0;
+    wait_fills_done();
+    model.inuse_expect[11] = 0;
+    cfg_read(REG_INUSE + 11, value);
+    model.inuse_exact = 0;
+    model.settle_hints(drops);
+  endtask
+
+  // PF_OFF set and cleared every 100 cycles under the stream of hint_stream.
+  // No prefetch may reach the port while it is barred, the queue keeps taking
+  // a hint on every cycle, and every hint ends as a prefetch or a drop.
+  task automatic pf_off_hint_stream();
+    outcome_t o;
+    bit [15:0] value;
+    bit [31:0] base;
+    int writes[6];
+    int drops;
+    int mark;
+    int hints;
+    int count;
+    int open_count;
+    int open_cycles;
+    longint start;
+    longint from;
+    longint to;
+    real rate;
+
+    base = 32'h0320_0000;
+    write_desc(31, base, 0, 14);
+    cfg_write(REG_QUOTA + 14, 255);
+    step_now = 16'h4000;
+    lookup(1, 12'h002, o);
+    wait_fills_done();
+    release_all();
+    wait_idle(10);
+    cfg_read(REG_HINT_DROP, value);
+    drops = int'(value);
+    mark = desc_log.size();
+    hints = hint_log.size();
+
+    start = cycle;
+    for (int c = 0; c < 600; c++) begin
+      push_hint(16'h4100 + c, 14, 31, c);
+      if (c % 4 == 0) void'(push_lookup(1, 12'h002));
+      if (c % 100 == 50) writes[c / 100] = push_cfg_write(REG_CTRL, (c / 100) % 2 == 0 ? 1 : 0);
+      tick(1);
+    end
+    wait_idle(200);
+    wait_fills_done();
+    expect_equal(hint_log.size() - hints, 600, "hints taken in the stream");
+    if (hint_log.size() - hints == 600 && hint_log[$] > start + 608)
+      fail($sformatf("the last of 600 hints was taken %0d cycles after the stream began", hint_log[$] - start));
+
+    // Barred from two edges before the set's response, plus the way from IS to
+    // the DMA port, up to the last slot before the clear may govern
+    open_count = 0;
+    open_cycles = 0;
+    for (int k = 0; k < 6; k += 2) begin
+      wait_outcome(writes[k], o);
+      from = o.t_response - CTRL_SURE_SLOT + 20;
+      to = ticket_cycle[writes[k + 1]] + CTRL_FIRST_SLOT - 1;
+      count = 0;
+      foreach (desc_log[i]) begin
+        if (desc_log[i].address[43:32] == base[31:20] && desc_log[i].t_seen >= from && desc_log[i].t_seen <= to) count++;
+      end
+      if (count != 0) fail($sformatf("%0d prefetch descriptors between cycles %0d and %0d, with PF_OFF at 1", count, from, to));
+    end
+
+    // prefetches leave at the stream's rate while PF_OFF is 0
+    for (int k = 0; k < 4; k++) begin
+      from = k == 0 ? start + 20 : ticket_cycle[writes[2 * k - 1]] + CTRL_FIRST_SLOT + 20;
+      if (k == 3) to = start + 600;
+      else begin
+        wait_outcome(writes[2 * k], o);
+        to = o.t_response + 20;
+      end
+      foreach (desc_log[i]) begin
+        if (desc_log[i].address[43:32] == base[31:20] && desc_log[i].t_seen >= from && desc_log[i].t_seen < to) open_count++;
+      end
+      open_cycles += int'(to - from);
+    end
+    rate = real'(open_count) / real'(open_cycles);
+    $display("PF_OFF toggled under a hint stream: %0d prefetches in %0d open cycles, %0.3f a cycle", open_count, open_cycles, rate);
+    if (rate < 0.25) fail($sformatf("prefetches left at %0.3f a cycle while PF_OFF was 0, expected 0.25", rate));
+
+    count = prefetches_since(mark, base);
+    drops += 600 - count;
+    model.hint_drop_lo = drops;
+    model.hint_drop_hi = drops;
+    cfg_read(REG_HINT_DROP, value);
+    cfg_read(REG_CTRL, value);
+    model.settle_hints(drops);
     release_all();
   endtask
 
@@ -1807,6 +2156,24 @@
     test_mode = 1'b0;
     check_after_core_reset(page + 1);
     reset_during_retire(page + 3);
+    ctrl_across_core_reset();
+  endtask
+
+  // A core reset clears PF_OFF, so a hint after it is prefetched
+  task automatic ctrl_across_core_reset();
+    bit [15:0] value;
+    desc_obs d;
+
+    cfg_write(REG_CTRL, 1);
+    cfg_read(REG_CTRL, value);
+    core_reset_pulse();
+    wait_core_ready();
+    tick(2);
+    cfg_read(REG_CTRL, value);
+    write_desc(3, 32'h0330_0000, 0, 3);
+    push_hint(int'(step_now) + 4, 3, 3, 12'h055);
+    wait_descriptor_at(hbm_address(32'h0330_0000, 12'h055, 3'd0), d);
+    wait_fills_done();
   endtask
 
   // A core reset in the middle of a retire sweep ends it, and the next write
@@ -1921,6 +2288,30 @@
       check_after_noc_reset(o.frame, 12, page);
       page++;
     end
+    ctrl_across_noc_reset();
+  endtask
+
+  // A NoC reset leaves PF_OFF at 1, so a queued hint waits until it is cleared
+  task automatic ctrl_across_noc_reset();
+    bit [15:0] value;
+    desc_obs d;
+    int mark;
+
+    cfg_write(REG_CTRL, 1);
+    mark = desc_log.size();
+    push_hint(int'(step_now) + 4, 0, 12, 12'h3F0);
+    wait_idle(20);
+    noc_reset_pulse();
+    tick(100);
+    cfg_read(REG_CTRL, value);
+    model.inuse_exact = 1;
+    model.inuse_expect[0] = 0;
+    cfg_read(REG_INUSE + 0, value);
+    model.inuse_exact = 0;
+    expect_equal(desc_log.size() - mark, 0, "descriptors from a hint with PF_OFF at 1 across a NoC reset");
+    cfg_write(REG_CTRL, 0);
+    wait_descriptor_at(hbm_address(32'h00C0_0000, 12'h3F0, 3'd0), d);
+    wait_fills_done();
   endtask
 
   // Both resets together
