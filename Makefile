@@ -258,6 +258,55 @@ model:
 sim:
 	$(MAKE) -C tb
 
+# Lockstep comparison against release 1.3
+# The tb/ bench is built on release 1.3's RTL with its CTRL patch and on the current RTL, each with a trace of
+# every output of apc on every rising edge of its clock, and the two traces of each run must be identical.
+.PHONY: lockstep lockstep-case
+
+LOCKSTEP := build/lockstep
+LOCKSTEP_RELEASE := 0a1e658
+LOCKSTEP_CLOCKS := +period_ns=1.0526 +noc_period_ns=1.0
+LOCKSTEP_SEEDS := '+test=random +seed=11' '+test=random +seed=23' '+test=random +seed=101'
+LOCKSTEP_BENCH := tests/lockstep/build_bench.sh tests/lockstep/apc_trace.sv $(DESIGN_JSON) $(wildcard tb/*.sv tb/*.svh tb/models/*.sv)
+lockstep_compare = python3 tests/lockstep/lockstep.py --reference $(LOCKSTEP)/reference_bench/obj/bench \
+  --candidate $(LOCKSTEP)/$(1)_bench/obj/bench --label $(1) --out $(LOCKSTEP)/runs_$(1) --clocks '$(LOCKSTEP_CLOCKS)' --jobs 4 $(2)
+
+$(LOCKSTEP)/reference/design.json:
+	@git rev-parse -q --verify '$(LOCKSTEP_RELEASE)^{commit}' > /dev/null || \
+	  (echo "lockstep: release 1.3 ($(LOCKSTEP_RELEASE)) is not in this clone, which needs the full history"; exit 1)
+	rm -rf $(LOCKSTEP)/reference $(LOCKSTEP)/reference.tmp
+	mkdir -p $(LOCKSTEP)/reference.tmp
+	git archive $(LOCKSTEP_RELEASE) design.json rtl eco/ctrl_rtl.patch | tar -x -m -C $(LOCKSTEP)/reference.tmp
+	patch -s -p1 -d $(LOCKSTEP)/reference.tmp < $(LOCKSTEP)/reference.tmp/eco/ctrl_rtl.patch
+	mv $(LOCKSTEP)/reference.tmp $(LOCKSTEP)/reference
+
+$(LOCKSTEP)/reference_bench/obj/bench: $(LOCKSTEP)/reference/design.json $(LOCKSTEP_BENCH)
+	tests/lockstep/build_bench.sh $(LOCKSTEP)/reference $(LOCKSTEP)/reference_bench
+
+$(LOCKSTEP)/current_bench/obj/bench: $(RTL) $(LOCKSTEP_BENCH)
+	tests/lockstep/build_bench.sh . $(LOCKSTEP)/current_bench
+
+# The bad input: the current RTL with every response one cycle late
+$(LOCKSTEP)/delayed/design.json: $(RTL) $(DESIGN_JSON) tests/lockstep/delay_response.py
+	rm -rf $(LOCKSTEP)/delayed
+	mkdir -p $(LOCKSTEP)/delayed
+	cp --parents $(RTL) $(LOCKSTEP)/delayed
+	python3 tests/lockstep/delay_response.py rtl/apc_response.sv $(LOCKSTEP)/delayed/rtl/apc_response.sv
+	cp $(DESIGN_JSON) $@
+
+$(LOCKSTEP)/delayed_bench/obj/bench: $(LOCKSTEP)/delayed/design.json $(LOCKSTEP_BENCH)
+	tests/lockstep/build_bench.sh $(LOCKSTEP)/delayed $(LOCKSTEP)/delayed_bench
+
+# Both benches build side by side on 2 threads each, and the runs take 4
+lockstep:
+	$(MAKE) -j2 $(LOCKSTEP)/reference_bench/obj/bench $(LOCKSTEP)/current_bench/obj/bench
+	$(call lockstep_compare,current,--design $(DESIGN_JSON) $(LOCKSTEP_SEEDS))
+
+lockstep-case:
+	$(MAKE) -j2 $(LOCKSTEP)/reference_bench/obj/bench $(LOCKSTEP)/delayed_bench/obj/bench
+	@mkdir -p $(CASES)/lockstep
+	$(call expect_failure,$(call lockstep_compare,delayed,'+test=workload'),$(CASES)/lockstep/delayed,first difference)
+
 clean:
 	rm -rf $(OUT) build/kit
 
