@@ -1,7 +1,7 @@
 # Functional mode of apc, in ps and fF
 
 # Core clock
-create_clock -name clk -period 1176 [get_ports clk]
+create_clock -name clk -period 1052.6 [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

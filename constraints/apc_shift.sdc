@@ -15,8 +15,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Every flip-flop shifts while scan enable is held high.
-set_case_analysis 1 [get_ports scan_en]
+# Every flip-flop shifts while scan enable is held high. The value is set on the scan flops' own
+# enables and not on the port, because on the port it reaches each clock gate's test enable too, and
+# the timer then disables the gate's clock arc and leaves every flop behind it without a clock. The
+# gates pass the clock in shift all the same, so their enable pins keep their gating checks instead.
+# Before scan insertion there are no scan flops and nothing to hold.
+set scan_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+if {[llength $scan_enables]} {
+  set_case_analysis 1 $scan_enables
+}
 # Test mode is held high for the whole shift.
 set_case_analysis 1 [get_ports test_mode]
 

@@ -236,7 +236,7 @@ right-hand column at the currents above, on top of the other copies' loads.
 Clocks and resets
 -----------------
 
-``clk`` (1.176 ns, 850 MHz) runs the core and ``noc_clk`` (1.0 ns) runs the NoC
+``clk`` (1.0526 ns, 950 MHz) runs the core and ``noc_clk`` (1.0 ns) runs the NoC
 side of the two clock-crossing FIFOs and the NoC port registers. The two clocks
 are asynchronous, and every path between them inside the block passes through
 the Gray-pointer FIFOs and synchronizers. The top level must keep each port on

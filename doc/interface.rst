@@ -29,7 +29,7 @@ valid keeps valid and data unchanged until the transfer.
      - 1
      -
      - south
-     - core clock, 850 MHz
+     - core clock, 950 MHz
    * - ``rst_n``
      - in
      - 1
@@ -135,7 +135,8 @@ register. Every output is driven by a flop. The ready inputs of the two output
 ports (``cmp_resp_ready``, ``dma_desc_ready``) are the exception: they select
 the next value of the output register in the same cycle, because a registered
 valid with a registered ready cannot both avoid a duplicate and avoid a loss.
-Those two paths are budgeted at 551 ps and 520 ps from the pin to the flops.
+Those two paths are budgeted at 427.6 ps and 520 ps from the pin to the flops
+(1052.6 - 590 - 35 ps on ``clk`` and 1000 - 450 - 30 ps on ``noc_clk``).
 
 Every ready output comes from a flop that already allows for a transfer in the
 current cycle, so the neighbour may send in every cycle in which it sees ready

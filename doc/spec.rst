@@ -469,7 +469,7 @@ outcome.
 Clocks
 ------
 
-``clk`` (1.176 ns) runs everything except the NoC side of the two FIFOs and the
+``clk`` (1.0526 ns, 950 MHz) runs everything except the NoC side of the two FIFOs and the
 NoC port registers, which run on ``noc_clk`` (1.0 ns). The clocks are
 asynchronous. The descriptor FIFO (8 x 128 bits) and the completion FIFO
 (8 x 16 bits) use Gray-coded pointers with two-flop synchronizers, and their
@@ -478,7 +478,12 @@ is bounded by ``set_max_delay`` of 1.0 ns without clock latency and has no
 hold check.
 
 In the shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
-10 ns. Every clock gate is then open through its test enable.
+10 ns. Every clock gate is then open through its test enable. The shift
+constraints hold the scan flops' own enables at 1 rather than the port,
+because a constant on a clock gate's test enable makes the timer drop the
+gate's clock arc, and every flop behind the gate would then be timed without
+a clock. The gates' test enables are timed from ``scan_en`` in their own
+clock's budget instead.
 
 Each SRAM clock pin has a clock gate of its own in the memory wrapper, enabled
 by that port's enable (``ce`` of an SRAM, ``ren`` or ``wen`` of a register
@@ -709,7 +714,7 @@ farther from the leaf buffer.
 
 The registers that take ``scan_in`` and drive ``scan_out`` are port registers,
 since the ``func`` mode times both ports against ``clk``, so they must be
-clocked within 5% of the period (58.8 ps) of the mean arrival. Each core chain
+clocked within 5% of the period (52.6 ps) of the mean arrival. Each core chain
 begins and ends on the two leaves of its stripe whose mean arrival lies nearest
 the mean of all core registers. A late leaf is ranked as twice as far, because
 the ECO can delay an early register's clock with buffers but cannot advance a
@@ -717,7 +722,7 @@ late one, and a gated leaf 10 ps farther. Because the scan ports enter beside
 ``clk`` at the south centre, every um between a leaf's centre and the chain's
 ``scan_in`` port (for the last leaf, its ``scan_out`` port) adds 0.2 ps to the
 rank. Across the 117 um height of a stripe that is at most 23 ps, less than
-half the 58.8 ps, and it keeps the port nets short where the stripe reaches
+half the 52.6 ps, and it keeps the port nets short where the stripe reaches
 towards the ports. The ECO then puts buffers in front
 of any port register still more than 40 ps before the mean on extracted wires.
 
@@ -757,17 +762,20 @@ Timing budget
    * - Path
      - Budget
    * - west input to its port register
-     - 1176 - 470 - 35 = 671 ps, less setup
+     - 1052.6 - 470 - 35 = 547.6 ps, less setup
    * - east output from its port register
-     - 1176 - 590 - 35 = 551 ps, less clock to output
-   * - ``cmp_resp_ready`` to the response register
-     - 551 ps, less setup
+     - 1052.6 - 590 - 35 = 427.6 ps, less clock to output
+   * - ``cmp_resp_ready`` to the response register, which it selects in the
+       same cycle
+     - 427.6 ps, less setup
    * - north input and output, ``dma_desc_ready``
      - 1000 - 450 - 30 = 520 ps
+   * - register to register on ``clk``
+     - about 960 ps after 35 ps uncertainty and 5% OCV on the unshared clock
+       and data
    * - CMP: SRAM clock to output (218 ps typical, 240 derated) and the
        forwarding, compare, victim and next state
-     - about 1,080 ps after 35 ps uncertainty and 5% OCV, so about 800 ps of
-       logic after the SRAM
+     - about 720 ps of logic after the SRAM
 
 Hold is checked at the fast corner with 8 ps of uncertainty. The block is
 implemented flat as one level, so sign-off times it flat and no timing across

@@ -1,12 +1,13 @@
 // Asynchronous FIFO between two unrelated clocks. Words are held in write-domain
-// flops, one clock gate per entry, and read through a mux in the read domain once
+// flops, by default behind one clock gate per entry, and read through a mux in the read domain once
 // the Gray-coded write pointer has crossed. Either side's reset stops both halves
 // and clears both pointers. A half clears its own pointer only after it knows that
 // the other half has stopped, because a running half would take the jump back to
 // zero for new words.
 module apc_async_fifo #(
   parameter int WIDTH = 16,
-  parameter int DEPTH = 8
+  parameter int DEPTH = 8,
+  parameter bit GATED = 1'b1
 ) (
   input  logic             scan_en,
   input  logic             test_mode,
@@ -137,18 +138,27 @@ module apc_async_fifo #(
   logic [WIDTH-1:0] stored [DEPTH];
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic             write;
     logic             entry_clk;
     logic [WIDTH-1:0] word;
 
-    apc_clock_gate u_gate (
-      .clk        (wr_clk),
-      .enable     (push && wr_count[INDEX_BITS-1:0] == INDEX_BITS'(entry)),
-      .test_enable(scan_en),
-      .gated_clk  (entry_clk)
-    );
+    assign write = push && wr_count[INDEX_BITS-1:0] == INDEX_BITS'(entry);
+
+    if (GATED) begin : g_gate
+      apc_clock_gate u_gate (
+        .clk        (wr_clk),
+        .enable     (write),
+        .test_enable(scan_en),
+        .gated_clk  (entry_clk)
+      );
+    end else begin : g_free
+      assign entry_clk = wr_clk;
+    end
 
     always_ff @(posedge entry_clk) begin
-      word <= wr_data;
+      if (GATED || write) begin
+        word <= wr_data;
+      end
     end
 
     assign stored[entry] = word;

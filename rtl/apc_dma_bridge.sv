@@ -128,9 +128,12 @@ module apc_dma_bridge (
   logic        cpl_fifo_valid;
   logic [15:0] cpl_fifo_data;
 
+  // No clock gates on the NoC side. Scan enable is timed on clk, and a gate's test enable on
+  // noc_clk would make it a crossing that the 1 ns bound cannot hold at the shift budget.
   apc_async_fifo #(
     .WIDTH(16),
-    .DEPTH(8)
+    .DEPTH(8),
+    .GATED(1'b0)
   ) u_cpl_fifo (
     .scan_en      (scan_en),
     .test_mode    (test_mode),

@@ -1,4 +1,4 @@
-# Modes, macros, inserted scan, exceptions and goals of apc, shared by the base and its ECO
+# Modes, macros, inserted scan, exceptions and goals of apc
 
 [[mode]]
 name = "func"
@@ -128,7 +128,13 @@ figure = "die_height_um"
 min = 117.719
 max = 117.721
 
-# Power on the sustained workload, 15% below release 1.1
+# Core clock of the 950 MHz grade (specification, section Clocks)
+[[goal]]
+figure = "period_ns"
+max = 1.0526
+
+# Power on the sustained workload at 950 MHz: release 1.2's 45.0 mW with its clock-dependent part
+# scaled by 950 / 850, while the SRAMs' fixed 16 mW and the leakage stay
 [[goal]]
 figure = "power_mw"
-max = 45.0
+max = 48.3
