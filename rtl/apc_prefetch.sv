@@ -252,15 +252,39 @@ module apc_prefetch
                      | (hint_under & {HINT_BITS{move_down[slot]}})
                      | (new_hint & {HINT_BITS{load_new[slot]}});
 
+    // The gate opens on every edge that can move or load the slot, from terms that are known early:
+    // a removal at or below it, or a new hint that sorts before this slot or the one below. The exact
+    // move decode goes to the flops instead, which the tree clocks later than the gate, and a slot
+    // that opens without a move keeps its hint.
+    logic slot_open;
+    logic slot_enable;
+    logic keep;
+
+    if (slot == 0) begin : g_open_first
+      assign slot_open = port_valid && goes_before[slot];
+    end else begin : g_open_slot
+      assign slot_open = port_valid && slot_valid[slot-1] && (goes_before[slot] || goes_before[slot-1]);
+    end
+
+    assign slot_enable = rst || slot_open || (remove_below[slot] && (slot_valid[slot] || port_valid));
+    assign keep = hold[slot] && !rst;
+
+    // Every move or load finds the gate open
+    always @(posedge clk) begin
+      if (!rst) begin
+        assert (hold[slot] || slot_enable);
+      end
+    end
+
     apc_clock_gate u_gate (
       .clk        (clk),
-      .enable     (rst || !hold[slot]),
+      .enable     (slot_enable),
       .test_enable(scan_en),
       .gated_clk  (slot_clk)
     );
 
     always_ff @(posedge slot_clk) begin
-      hint <= hint_next;
+      hint <= keep ? hint : hint_next;
     end
 
     // The top slot is only needed while a full queue sits beside the hint
@@ -284,7 +308,7 @@ module apc_prefetch
       always_ff @(posedge slot_clk) begin
         if (rst) begin
           valid <= 1'b0;
-        end else begin
+        end else if (!keep) begin
           valid <= load_new[slot] || (move_up[slot] && slot_valid[slot+1]) || move_down[slot];
         end
       end

@@ -2,7 +2,9 @@
 // Two register stages carry a response to the east edge, where an 8-entry
 // queue holds it while the port is stalled. An empty queue passes the second
 // stage straight to the port register. The port register loads whenever it is
-// empty or cmp_resp_ready is high in the same cycle.
+// empty or cmp_resp_ready is high in the same cycle. Every register that the
+// ready steers has its next value formed for both values of the pin, which then
+// only selects one of the two at the flops.
 module apc_response
   import apc_pkg::*;
 (
@@ -74,18 +76,41 @@ module apc_response
   end
 
   // Queue pointers and count
-  logic             load;
+  // Each next value is formed twice: with the port register loading (ready at
+  // 1, or the register empty) and with it stalled (ready at 0).
+  logic             empty;
   logic [DEPTH-1:0] write_slot;
   logic [DEPTH-1:0] read_slot;
   logic [3:0]       count;
-  logic             empty;
   logic             push;
   logic             pop;
+  logic             stalled_load;
+  logic             push_if_stalled;
+  logic             pop_if_stalled;
+  logic             push_if_ready;
+  logic             pop_if_ready;
+  (* keep *) logic [DEPTH-1:0] write_slot_if_ready;
+  (* keep *) logic [DEPTH-1:0] write_slot_if_stalled;
+  (* keep *) logic [DEPTH-1:0] read_slot_if_ready;
+  (* keep *) logic [DEPTH-1:0] read_slot_if_stalled;
+  (* keep *) logic [3:0]       count_if_ready;
+  (* keep *) logic [3:0]       count_if_stalled;
 
-  assign load = !cmp_resp_valid || cmp_resp_ready;
   assign empty = count == 4'd0;
-  assign push = second_valid && !(empty && load);
-  assign pop = load && !empty;
+  assign stalled_load = !cmp_resp_valid;
+  assign push_if_ready = second_valid && !empty;
+  assign pop_if_ready = !empty;
+  assign push_if_stalled = second_valid && !(empty && stalled_load);
+  assign pop_if_stalled = stalled_load && !empty;
+  assign push = cmp_resp_ready ? push_if_ready : push_if_stalled;
+  assign pop = cmp_resp_ready ? pop_if_ready : pop_if_stalled;
+
+  assign write_slot_if_ready = push_if_ready ? {write_slot[DEPTH-2:0], write_slot[DEPTH-1]} : write_slot;
+  assign write_slot_if_stalled = push_if_stalled ? {write_slot[DEPTH-2:0], write_slot[DEPTH-1]} : write_slot;
+  assign read_slot_if_ready = pop_if_ready ? {read_slot[DEPTH-2:0], read_slot[DEPTH-1]} : read_slot;
+  assign read_slot_if_stalled = pop_if_stalled ? {read_slot[DEPTH-2:0], read_slot[DEPTH-1]} : read_slot;
+  assign count_if_ready = count + {3'b000, push_if_ready} - {3'b000, pop_if_ready};
+  assign count_if_stalled = count + {3'b000, push_if_stalled} - {3'b000, pop_if_stalled};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -93,13 +118,9 @@ module apc_response
       read_slot <= DEPTH'(1);
       count <= '0;
     end else begin
-      if (push) begin
-        write_slot <= {write_slot[DEPTH-2:0], write_slot[DEPTH-1]};
-      end
-      if (pop) begin
-        read_slot <= {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
-      end
-      count <= count + {3'b000, push} - {3'b000, pop};
+      write_slot <= cmp_resp_ready ? write_slot_if_ready : write_slot_if_stalled;
+      read_slot <= cmp_resp_ready ? read_slot_if_ready : read_slot_if_stalled;
+      count <= cmp_resp_ready ? count_if_ready : count_if_stalled;
     end
   end
 
@@ -137,19 +158,26 @@ module apc_response
 
   // Port register
   payload_t port_payload;
+  logic     valid_if_load;
+  (* keep *) logic     valid_if_stalled;
+  (* keep *) payload_t payload_if_load;
+  (* keep *) payload_t payload_if_stalled;
+
+  assign valid_if_load = !empty || second_valid;
+  assign valid_if_stalled = cmp_resp_valid || valid_if_load;
+  assign payload_if_load = empty ? second_payload : queue_head;
+  assign payload_if_stalled = cmp_resp_valid ? port_payload : payload_if_load;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       cmp_resp_valid <= 1'b0;
-    end else if (load) begin
-      cmp_resp_valid <= !empty || second_valid;
+    end else begin
+      cmp_resp_valid <= cmp_resp_ready ? valid_if_load : valid_if_stalled;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      port_payload <= empty ? second_payload : queue_head;
-    end
+    port_payload <= cmp_resp_ready ? payload_if_load : payload_if_stalled;
   end
 
   assign cmp_resp_data = {{(RESP_BITS - PAYLOAD_BITS){1'b0}}, port_payload};
