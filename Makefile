@@ -18,7 +18,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 
 .PHONY: kit synth floorplan place spares cts global-place global-route route eco finish gds views handoff signoff \
   check-floorplan xcheck scan-shift track-account cell-mix physical-cases own-checks ci ci-sources ci-place model sim clean sources picture worst-paths \
-  tree-record tree-record-final scan-inputs
+  tree-record tree-record-final scan-inputs endpoint-slack endpoint-slack-case
 
 kit: $(KIT)
 
@@ -349,6 +349,25 @@ tree-record-final: $(BUILD)/final.odb
 # setup at SS and hold at FF over them, for the run records
 scan-inputs: $(BUILD)/final.odb
 	$(call both_modes,scan_inputs,ODB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef,scan_inputs)
+
+# Setup slack at SS of every timed endpoint of a routed database in func mode, by unit and kind of
+# endpoint, with the 20 worst. The database is not rebuilt from here.
+ODB ?= $(BUILD)/final.odb
+SPEF ?= $(BUILD)/final.spef
+SLACK_REPORT ?= $(BUILD)/reports/endpoint_slack.txt
+endpoint-slack:
+	@test -f $(ODB) || (echo "endpoint-slack: no $(ODB)"; exit 1)
+	@mkdir -p $(dir $(SLACK_REPORT))
+	ODB=$(ODB) SPEF=$(SPEF) SDC=$(FLOW_SDC) REPORT=$(SLACK_REPORT) $(OPENROAD) scripts/endpoint_slack.tcl \
+	  > $(SLACK_REPORT:.txt=.log) 2>&1 || (tail -20 $(SLACK_REPORT:.txt=.log); exit 1)
+	@grep '^endpoint_slack:' $(SLACK_REPORT:.txt=.log)
+
+# The bad input of the endpoint slack: constraints that take every path from cmp_resp_ready away, so
+# that one kind of endpoint has no member
+endpoint-slack-case:
+	@mkdir -p $(CASES)/endpoint_slack
+	printf 'source $(FLOW_SDC)\nset_false_path -from [get_ports cmp_resp_ready]\n' > $(CASES)/endpoint_slack/no_resp_ready.sdc
+	$(call expect_failure,ODB=$(ODB) SPEF=$(SPEF) SDC=$(CASES)/endpoint_slack/no_resp_ready.sdc REPORT=$(CASES)/endpoint_slack/no_resp_ready.txt $(OPENROAD) scripts/endpoint_slack.tcl,$(CASES)/endpoint_slack/no_resp_ready,no timed endpoint of the cmp_resp_ready kind)
 
 # Layout picture of the final database for the README
 picture: $(OUT)/final.odb
