@@ -239,9 +239,10 @@ signoff:
 	exit $$status
 
 # Landing checks: sign-off on the sources (8 jobs) side by side with the flow through global placement and
-# its own checks (4 threads), then signoff's early checks on the placed database
+# its own checks (4 threads) and the lockstep comparison against release 1.3 (4 threads), then signoff's
+# early checks on the placed database
 ci:
-	$(MAKE) -j2 --output-sync=target ci-sources ci-place
+	$(MAKE) -j3 --output-sync=target ci-sources ci-place lockstep
 	signoff run signoff/apc.toml --early $(OUT)/global_place.odb
 
 ci-sources:

@@ -42,6 +42,70 @@ foreach inst [$block getInsts] {
   set area($kind) [expr {$area($kind) + [master_area $master]}]
 }
 
+# Units of the logic cells
+# Only registers and macros keep their unit in the flat netlist's names, so every other cell takes the
+# unit of the first register or macro that it drives, walking back from their inputs one stage at a
+# time. Cells before output ports only belong to the ports, and cells that reach nothing to none.
+proc unit_of_name {name} {
+  if {[regexp {^(u_[a-z_]+)\.} $name -> unit]} {
+    return $unit
+  }
+  return top
+}
+set unit_of [dict create]
+set front {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential]} {
+    dict set unit_of [$inst getName] [unit_of_name [$inst getName]]
+    lappend front $inst
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} {
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal] && ![dict exists $unit_of [[$iterm getInst] getName]]} {
+        dict set unit_of [[$iterm getInst] getName] ports
+        lappend front [$iterm getInst]
+      }
+    }
+  }
+}
+while {[llength $front]} {
+  set next {}
+  foreach inst $front {
+    set unit [dict get $unit_of [$inst getName]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        set source [$driver getInst]
+        if {[$driver isOutputSignal] && ![dict exists $unit_of [$source getName]]} {
+          dict set unit_of [$source getName] $unit
+          lappend next $source
+        }
+      }
+    }
+  }
+  set front $next
+}
+set unit_cells [dict create]
+set unit_slvt [dict create]
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![regexp {_ASAP7_75t_(L|SL|R)$} $name -> flavour] || [string match TAPCELL* $name] ||
+      [string match FILLER* $name] || [string match DECAP* $name]} {
+    continue
+  }
+  set unit [expr {[dict exists $unit_of [$inst getName]] ? [dict get $unit_of [$inst getName]] : "none"}]
+  dict incr unit_cells $unit
+  if {$flavour eq "SL"} {
+    dict incr unit_slvt $unit
+  }
+}
+
 set counted [expr {$count(L) + $count(SL) + $count(R) + $count(other)}]
 if {$counted == 0} {
   utl::error FLW 87 "$odb_file holds no standard cells to count"
@@ -74,6 +138,16 @@ lappend lines ""
 lappend lines [format "Left out: %d taps (%.1f um2), %d fillers (%.1f um2), %d decaps (%.1f um2), %d macros (%.1f um2)" \
   $count(tap) $area(tap) $count(filler) $area(filler) $count(decap) $area(decap) $count(macro) $area(macro)]
 lappend lines [format "SLVT share %.2f%% of the counted cells, limit 28%%" $slvt_share]
+lappend lines ""
+set format "%-14s  %7s  %7s  %7s"
+lappend lines [format $format unit cells SLVT share]
+lappend lines [string repeat - [string length [lindex $lines end]]]
+foreach unit [lsort [dict keys $unit_cells]] {
+  set cells [dict get $unit_cells $unit]
+  set slvt [expr {[dict exists $unit_slvt $unit] ? [dict get $unit_slvt $unit] : 0}]
+  lappend lines [format $format $unit $cells $slvt [format %.2f%% [expr {100.0 * $slvt / $cells}]]]
+}
+lappend lines ""
 lappend lines [format "Core area %.1f um2" $core_area]
 lappend lines [format "Utilization as placed (every cell and macro): %.1f%%" [expr {100.0 * $placed_area / $core_area}]]
 lappend lines [format "Utilization without fillers and decaps: %.1f%%" [expr {100.0 * $logic_area / $core_area}]]
