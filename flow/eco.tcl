@@ -3,7 +3,7 @@
 # through unchanged as eco.odb. The first round reads route.odb and eco_before.spef; a later round, run
 # by flow/eco_route.sh, names its database and SPEF in env ECO_IN and ECO_SPEF.
 source flow/platform.tcl
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 8}]
 
 set out_dir build/apc
 set reports $out_dir/reports

@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 # Detailed routing of the ECO with retries, and further ECO rounds on the routed result.
 #
-# flow/eco.tcl has written eco_repaired.odb. flow/eco_route.tcl routes it into eco.odb. An ECO's
-# detailed_route on a routed block can stop with DRT-1231, a pin without an access point, on a net that
-# the ECO did not touch: each stop's pin is added to ECO_RIPUP, so its net loses its wires, and routing
+# flow/eco.tcl has written eco_repaired.odb. flow/eco_route.tcl routes it into eco.odb, and first
+# unroutes the kept nets whose wires would stop the router with DRT-1231, a pin without an access point.
+# Should such a stop still occur, its pin is added to ECO_RIPUP, so its net loses its wires, and routing
 # starts again from eco_repaired.odb. After three stops the fourth attempt routes every signal net again
 # along its global route. A stop for any other reason, or a fourth stop, fails the stage.
 #

@@ -1,9 +1,10 @@
 # Detailed routing of the ECO's repaired database (eco_repaired.odb), written as eco.odb. Only nets
-# without wires are routed: the ECO's changed and new nets, the nets on the pins listed in env ECO_RIPUP
-# (instance/pin names from earlier DRT-1231 stops, separated by spaces), or with ECO_RIPUP_ALL=1 every
-# signal net, each routed again along its global route.
+# without wires are routed: the ECO's changed and new nets, kept nets whose wire is cut over one of
+# their own pins, the nets on the pins listed in env ECO_RIPUP (instance/pin names from earlier
+# DRT-1231 stops, separated by spaces), or with ECO_RIPUP_ALL=1 every signal net, each routed again
+# along its global route.
 source flow/platform.tcl
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 8}]
 
 set out_dir build/apc
 set reports $out_dir/reports
@@ -58,6 +59,103 @@ if {[info exists ::env(ECO_RIPUP_ALL)] && $::env(ECO_RIPUP_ALL) == 1} {
   }
 }
 puts "eco: [llength $pins] pins of earlier router stops, $ripped more nets lose their wires"
+
+# Kept nets whose wire is cut on a gcell line over one of their own pins lose their wires and are
+# routed again from their guides. The router splits a wire where it crosses the edge of a worker, and
+# worker edges lie on gcell lines. When such a cut falls on a pin's M2 shape and every access point of
+# the pin lies beyond it, the worker on the near side takes the pin from the cut end, finds none of its
+# access points in its box and stops with DRT-1231. r27's route.odb held four such cuts: the three
+# pins of its round 1 stops and word[54]_reg/D in the descriptor FIFO.
+set grid [$block getGCellGrid]
+if {$grid eq "NULL"} {
+  utl::error FLW 63 "eco_repaired.odb holds no gcell grid"
+}
+foreach x [$grid getGridX] {
+  set grid_x($x) 1
+}
+foreach y [$grid getGridY] {
+  set grid_y($y) 1
+}
+set decoder [odb::dbWireDecoder]
+set cut_nets 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} {
+    continue
+  }
+
+  # Segment ends without extension on a gcell line across the segment
+  set cuts {}
+  set layer ""
+  set last {}
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION ||
+        $op == $odb::dbWireDecoder_SHORT} {
+      set layer [[$decoder getLayer] getName]
+      set last {}
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set ext ""
+      if {$op == $odb::dbWireDecoder_POINT} {
+        lassign [$decoder getPoint] x y
+      } else {
+        lassign [$decoder getPoint_ext] x y ext
+      }
+      if {[llength $last]} {
+        lassign $last last_x last_y last_ext
+        if {$last_y == $y} {
+          set on_line [info exists grid_x($x)]
+          set last_on_line [info exists grid_x($last_x)]
+        } else {
+          set on_line [info exists grid_y($y)]
+          set last_on_line [info exists grid_y($last_y)]
+        }
+        if {$ext eq "0" && $on_line} {
+          lappend cuts [list $layer $x $y]
+        }
+        if {$last_ext eq "0" && $last_on_line} {
+          lappend cuts [list $layer $last_x $last_y]
+        }
+      }
+      set last [list $x $y $ext]
+    } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+      if {$op == $odb::dbWireDecoder_VIA} {
+        set via [$decoder getVia]
+      } else {
+        set via [$decoder getTechVia]
+      }
+      set bottom [[$via getBottomLayer] getName]
+      set layer [expr {$layer eq $bottom ? [[$via getTopLayer] getName] : $bottom}]
+      if {[llength $last]} {
+        lset last 2 ""
+      }
+    }
+  }
+  if {![llength $cuts]} {
+    continue
+  }
+
+  # A cut inside a pin shape of the net on the same layer
+  set cut_pin ""
+  foreach iterm [$net getITerms] {
+    foreach shape [$iterm getGeometries] {
+      lassign $shape pin_layer box
+      foreach cut $cuts {
+        lassign $cut cut_layer x y
+        if {$cut_layer eq [$pin_layer getName] && $x >= [$box xMin] && $x <= [$box xMax] &&
+            $y >= [$box yMin] && $y <= [$box yMax]} {
+          set cut_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] at $cut_layer ($x, $y)"
+        }
+      }
+    }
+  }
+  if {$cut_pin ne ""} {
+    puts "eco: [$net getName] is cut over $cut_pin"
+    odb::dbWire_destroy $wire
+    incr cut_nets
+  }
+}
+puts "eco: $cut_nets kept nets cut on a gcell line over their own pins lose their wires"
 
 # Clock nets that keep their wires lose their non-default rule while the router runs, and get it back
 # before the database is written. The router tapers such a net to the default rule at its pins, but

@@ -453,6 +453,17 @@ global routing and DRC from detailed routing.
      - 0
      - 52,689
      - 56.0%
+   * - e28
+     - the ECO flow of the commit that adds its record, on r27's
+       ``route.odb``
+     - timing ECO round 1, routed in one attempt and extracted
+     - +3.6
+     - 0.0
+     - +8.1
+     - not run
+     - 0
+     - 52,689
+     - 56.0%
 
 Records: ``p1_p2_prefetch_loop.rst``, ``p3_loops_cut.rst``,
 ``c1_first_tree.rst``, ``c2_c3_tree_and_chains.rst``, ``r4_first_route.rst``,
@@ -466,4 +477,5 @@ Records: ``p1_p2_prefetch_loop.rst``, ``p3_loops_cut.rst``,
 ``r20_gated_srams.rst``, ``e21_eco_estimates.rst``, ``r22_run_of_record.rst``,
 ``r23_spares_and_eco_trial.rst``, ``e24_eco_extracted_wires.rst``,
 ``e25_eco_trial_routed.rst``, ``r25_r26_frozen_base_candidate.rst``,
-``e26_eco_trials_on_r26.rst``, ``r27_run_of_record.rst``.
+``e26_eco_trials_on_r26.rst``, ``r27_run_of_record.rst``,
+``e28_eco_route_cut_wires.rst``.
