@@ -18,7 +18,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 
 .PHONY: kit synth floorplan place spares cts global-place global-route route eco finish gds views handoff signoff \
   check-floorplan xcheck scan-shift track-account cell-mix physical-cases own-checks ci ci-sources ci-place model sim clean sources picture worst-paths \
-  tree-record tree-record-final scan-inputs endpoint-slack endpoint-slack-case
+  tree-record tree-record-final scan-inputs scan-inputs-case endpoint-slack endpoint-slack-case
 
 kit: $(KIT)
 
@@ -369,6 +369,13 @@ endpoint-slack-case:
 	@mkdir -p $(CASES)/endpoint_slack
 	printf 'source $(FLOW_SDC)\nset_false_path -from [get_ports cmp_resp_ready]\n' > $(CASES)/endpoint_slack/no_resp_ready.sdc
 	$(call expect_failure,ODB=$(ODB) SPEF=$(SPEF) SDC=$(CASES)/endpoint_slack/no_resp_ready.sdc REPORT=$(CASES)/endpoint_slack/no_resp_ready.txt $(OPENROAD) scripts/endpoint_slack.tcl,$(CASES)/endpoint_slack/no_resp_ready,no timed endpoint of the cmp_resp_ready kind)
+
+# The bad input of the scan-input check: the shift constraints with scan enable held at its pin, as in
+# release 1.3, which leaves every flop behind a clock gate without a clock in shift
+scan-inputs-case: $(BUILD)/final.odb
+	@mkdir -p $(CASES)/scan_inputs
+	python3 tests/cases/scan_inputs/port_case.py constraints/apc_shift.sdc $(CASES)/scan_inputs/port_case.sdc
+	$(call expect_failure,ODB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef SDC=$(CASES)/scan_inputs/port_case.sdc MODE=shift $(OPENROAD) scripts/scan_inputs.tcl,$(CASES)/scan_inputs/port_case,have no clock)
 
 # Layout picture of the final database for the README
 picture: $(OUT)/final.odb

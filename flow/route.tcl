@@ -6,6 +6,24 @@ set out_dir build/apc
 set reports $out_dir/reports
 file mkdir $reports
 
+# Routing starts only from a layout that met setup at SS before it, at placement with ideal clocks
+# and on the tree after its repair, because each later stage has lost slack (r27 went from +12.9 ps at
+# placement to -61.1 ps routed). ROUTE_UNGATED=1 routes a trial all the same.
+set place_file [open $reports/place_summary.txt]
+set place_text [read $place_file]
+close $place_file
+set tree_file [open $reports/cts_slack.txt]
+set tree_text [read $tree_file]
+close $tree_file
+if {![regexp -line {^worst setup slack \(ps\) +(\S+)$} $place_text -> place_setup] ||
+    ![regexp -line {^setup at SS, after repair (\S+) ps} $tree_text -> tree_setup]} {
+  utl::error FLW 51 "The placement or tree stage's report gives no setup slack"
+}
+puts "route: setup at SS $place_setup ps at placement, $tree_setup ps on the tree after repair"
+if {($place_setup < 0 || $tree_setup < 0) && !([info exists ::env(ROUTE_UNGATED)] && $::env(ROUTE_UNGATED) == 1)} {
+  utl::error FLW 52 "Setup at placement or on the tree is below 0 ps, so the layout is not routed"
+}
+
 source flow/stage.tcl
 read_stage $out_dir/global_route.odb
 set block [ord::get_db_block]

@@ -1,7 +1,7 @@
 # Timing of the scan inputs of a routed database (env ODB, with its SPEF in env SPEF) under one mode's
 # constraints (env SDC, env MODE): how many scan inputs have a clock at their flop in that mode, and the
-# worst setup at SS and hold at FF over them. It shows which mode times the shift paths between gated
-# flops (design review, Known weaknesses). One mode a session.
+# worst setup at SS and hold at FF over them. It fails when any scan input has no clock. One mode a
+# session.
 source flow/platform.tcl
 set_thread_count 4
 source flow/stage.tcl
@@ -21,12 +21,15 @@ read_spef $::env(SPEF)
 
 set inputs {}
 set clocked {}
+set unclocked {}
 foreach pin [get_pins -hierarchical */SI] {
   lappend inputs $pin
   set clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"]
   set arrival [get_property $clock_pin arrival_max_rise]
   if {[string is double -strict $arrival] && abs($arrival) < 1e9} {
     lappend clocked $pin
+  } else {
+    lappend unclocked [get_full_name $pin]
   }
 }
 if {![llength $inputs]} {
@@ -34,8 +37,9 @@ if {![llength $inputs]} {
 }
 puts [format "scan_inputs: %s %d scan inputs, %d with a clock at their flop, %d without" $mode \
   [llength $inputs] [llength $clocked] [expr {[llength $inputs] - [llength $clocked]}]]
-if {![llength $clocked]} {
-  error "scan_inputs: no scan input is clocked in $mode"
+# Every scan input must be timed in each mode on its own clock
+if {[llength $clocked] < [llength $inputs]} {
+  error "scan_inputs: [llength $unclocked] scan inputs have no clock at their flop in $mode, [lindex $unclocked 0] first"
 }
 foreach {delay corner label} {max ss setup min ff hold} {
   set ends [find_timing_paths -to $clocked -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack]
