@@ -35,14 +35,28 @@ report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew capac
 # Setup and hold are repaired in incremental sessions of their own. With both in one session, hold
 # repair in trial r25 stopped at its first move with GRT-0228 (an edge usage of 65535, a count taken
 # below zero), after setup repair had removed three buffers. Split, r25 stopped the same way at the end
-# of the setup session, and passed with -skip_buffer_removal; r26, whose setup repair removed one
-# buffer, passed as it stands. The flow keeps r26's form, since r26 is the frozen base's candidate.
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -skip_pin_swap
-detailed_placement
-global_route -end_incremental -guide_file $out_dir/route.guide
-estimate_parasitics -global_routing
+# of the setup session, and passed with -skip_buffer_removal, which the later setup passes use.
+# Setup repair runs up to three passes, each on the routes of the one before. In trial t1 the first
+# pass reached -12.5 ps, and routing its changed nets again took the block back to -140.3 ps, because
+# the new routes were longer than the estimates that repair had judged them on.
+for {set pass 1} {$pass <= 3} {incr pass} {
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  if {$pass == 1} {
+    repair_timing -setup -skip_pin_swap
+  } else {
+    repair_timing -setup -skip_pin_swap -skip_buffer_removal
+  }
+  detailed_placement
+  global_route -end_incremental -guide_file $out_dir/route.guide
+  estimate_parasitics -global_routing
+  set pass_figures [slack_figures]
+  puts [format "global_route: setup pass %d, setup %.1f ps (total %.1f) at SS, hold %.1f ps (total %.1f) at FF" \
+    $pass {*}$pass_figures]
+  if {[lindex $pass_figures 0] >= 0} {
+    break
+  }
+}
 global_route -start_incremental
 repair_timing -hold -hold_margin 15
 detailed_placement

@@ -170,6 +170,9 @@ estimate_parasitics -placement
 # Slew, capacitance and fanout, then legal placement. The margins cover the step from placement
 # estimates to extracted wires.
 repair_design -slew_margin 10 -cap_margin 10
+
+# Setup with ideal clocks, on LVT cells alone
+repair_timing -setup -skip_pin_swap
 detailed_placement
 puts [format "place: farthest port cell %.2f um from its pin after legal placement" [port_cell_distance $port_cells]]
 optimize_mirroring
