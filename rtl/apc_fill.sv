@@ -134,15 +134,24 @@ module apc_fill
   assign noc_rst_event = noc_rst_core & ~noc_rst_seen;
 
   // Completion check
+  // The tag is looked up in busy, sent and gen as registered, and the tag
+  // taken on the last edge is compared on its own, so that the decode of
+  // taken_tag stays off the path to the lookup.
   logic [FILL_TAG_BITS-1:0] cpl_tag;
   logic                     cpl_gen;
   logic                     cpl_failed;
   logic                     cpl_match;
+  logic [FILL_TAGS-1:0]     sent_even;
+  logic [FILL_TAGS-1:0]     sent_odd;
+  logic                     cpl_taken;
 
   assign cpl_tag = cpl_data[5:0];
   assign cpl_gen = cpl_data[6];
   assign cpl_failed = cpl_data[7];
-  assign cpl_match = cpl_valid & busy_seen[cpl_tag] & sent_seen[cpl_tag] & (gen_seen[cpl_tag] == cpl_gen);
+  assign sent_even = busy & sent & ~gen;
+  assign sent_odd = busy & sent & gen;
+  assign cpl_taken = taken_valid && taken_tag == cpl_tag;
+  assign cpl_match = cpl_valid && (cpl_taken ? gen[cpl_tag] != cpl_gen : (cpl_gen ? sent_odd[cpl_tag] : sent_even[cpl_tag]));
 
   // Send pick. A tag read from the tracker is sent in the next cycle, and a
   // new read goes ahead only if that send is sure to happen, so a refused
@@ -321,6 +330,13 @@ module apc_fill
     end
     if (reg_addr == REG_FILLS) begin
       reg_rdata = {7'd0, fills_held, 1'b0, busy_count};
+    end
+  end
+
+  // Checks
+  always @(posedge clk) begin
+    if (!rst) begin
+      assert (cpl_match == (cpl_valid && busy_seen[cpl_tag] && sent_seen[cpl_tag] && gen_seen[cpl_tag] == cpl_gen));
     end
   end
 

@@ -1,8 +1,10 @@
 // Request port of the scheduler and the request queue in front of issue.
 // The port register feeds an 8-entry queue, and while the queue is empty the
 // port register itself is the head, so an idle request reaches issue one edge
-// after its handshake. Ready is a flop that leaves room for a transfer in the
-// cycle in which it is shown.
+// after its handshake. The empty flag and the set of the queue head are
+// registered a cycle ahead beside the pointers, so only the port register's
+// own set is hashed in the cycle. Ready is a flop that leaves room for a
+// transfer in the cycle in which it is shown.
 module apc_ingress
   import apc_pkg::*;
 (
@@ -55,16 +57,31 @@ module apc_ingress
 
   assign port_valid = port_offered && port_ready_shown;
 
+  // Key {adapter, page} and its set hash
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [KEY_BITS-1:0] key_of(input packet_t packet);
+    return {packet[36:28], packet[48:37]};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  function automatic logic [SET_BITS-1:0] set_of(input logic [KEY_BITS-1:0] key);
+    return key[6:0] ^ key[13:7] ^ key[20:14];
+  endfunction
+
   // Queue pointers and count
+  // queued is count != 0, kept as a flop of its own because it selects the
+  // head for every field that issue reads. It is 0 in the all-zero state, as
+  // count is, so the two agree from power-up.
   logic [DEPTH-1:0] write_slot;
   logic [DEPTH-1:0] read_slot;
   logic [3:0]       count;
+  logic             queued;
   logic             empty;
   logic             push;
   logic             pop;
   logic [3:0]       count_next;
 
-  assign empty = count == 4'd0;
+  assign empty = !queued;
   assign push = port_valid && !(empty && req_pop);
   assign pop = req_pop && !empty;
   assign count_next = count + {3'b000, push} - {3'b000, pop};
@@ -74,6 +91,7 @@ module apc_ingress
       write_slot <= DEPTH'(1);
       read_slot <= DEPTH'(1);
       count <= '0;
+      queued <= 1'b0;
     end else begin
       if (push) begin
         write_slot <= {write_slot[DEPTH-2:0], write_slot[DEPTH-1]};
@@ -82,6 +100,7 @@ module apc_ingress
         read_slot <= {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
       end
       count <= count_next;
+      queued <= count_next != 4'd0;
     end
   end
 
@@ -122,6 +141,36 @@ module apc_ingress
 
   assign head = empty ? port_packet : queue_head;
 
+  // Set of the queue head, a cycle ahead
+  // queue_set holds the set of the entry under read_slot. Its next value
+  // is that of the entry under the next read pointer, or of the port
+  // register when that entry is written on the same edge.
+  logic [DEPTH-1:0]    next_slot;
+  logic [KEY_BITS-1:0] next_key;
+  logic [SET_BITS-1:0] port_set;
+  logic [SET_BITS-1:0] stay_set;
+  logic [SET_BITS-1:0] pop_set;
+  logic [SET_BITS-1:0] queue_set;
+
+  assign next_slot = {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
+
+  always_comb begin
+    next_key = '0;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      next_key = next_key | (key_of(entry_packet[slot]) & {KEY_BITS{next_slot[slot]}});
+    end
+  end
+
+  assign port_set = set_of(key_of(port_packet));
+  assign stay_set = port_valid && (write_slot & read_slot) != '0 ? port_set : set_of(key_of(queue_head));
+  assign pop_set = port_valid && (write_slot & next_slot) != '0 ? port_set : set_of(next_key);
+
+  always_ff @(posedge clk) begin
+    if (pop || port_valid) begin
+      queue_set <= pop ? pop_set : stay_set;
+    end
+  end
+
   // Decode
   assign req_valid = !empty || port_valid;
   assign req_op = head[50:49];
@@ -132,11 +181,7 @@ module apc_ingress
   assign req_cfg_addr = head[23:12];
   assign req_cfg_data = head[39:24];
 
-  // Set hash of the key {adapter, page}
-  logic [KEY_BITS-1:0] key;
-
-  assign key = {req_adapter, req_page};
-  assign req_set = key[6:0] ^ key[13:7] ^ key[20:14];
+  assign req_set = empty ? port_set : queue_set;
 
   // Ready for the next cycle
   // A request accepted next cycle enters the queue one edge later, so ready
@@ -158,6 +203,8 @@ module apc_ingress
     if (!rst) begin
       assert (!req_pop || req_valid);
       assert (!(push && !pop && count == 4'(DEPTH)));
+      assert (queued == (count != 4'd0));
+      assert (!queued || queue_set == set_of(key_of(queue_head)));
     end else if (!rst_ready) begin
       assert (sweep_busy);
     end

@@ -123,15 +123,43 @@ module apc_issue
 
   assign rel_pop = load ? coalesce : '0;
 
-  // Per-way release counts
-  logic [WAYS-1:0][3:0] release_count;
+  // Per-way release counts, each summed as a tree of pairs
+  logic [WAYS-1:0][REL_QUEUE_DEPTH-1:0] way_coalesce;
+  logic [WAYS-1:0][3:0]                 release_count;
+
+  // The count is built one-hot from pairs upwards, then encoded, because a
+  // binary adder tree over the late coalesce bits maps to a long XOR chain.
+  function automatic logic [3:0] count_of(input logic [REL_QUEUE_DEPTH-1:0] bits);
+    logic [REL_QUEUE_DEPTH-1:0][REL_QUEUE_DEPTH:0] onehot;
+    logic [REL_QUEUE_DEPTH:0]                      sum;
+    logic [3:0]                                    count;
+    for (int e = 0; e < REL_QUEUE_DEPTH; e++) begin
+      onehot[e] = bits[e] ? (REL_QUEUE_DEPTH + 1)'(2) : (REL_QUEUE_DEPTH + 1)'(1);
+    end
+    for (int width = 1; width < REL_QUEUE_DEPTH; width = 2 * width) begin
+      for (int e = 0; e + width < REL_QUEUE_DEPTH; e = e + 2 * width) begin
+        sum = '0;
+        for (int k = 0; k <= REL_QUEUE_DEPTH; k++) begin
+          for (int x = 0; x <= k; x++) begin
+            sum[k] = sum[k] | (onehot[e][x] & onehot[e + width][k - x]);
+          end
+        end
+        onehot[e] = sum;
+      end
+    end
+    count = '0;
+    for (int k = 0; k <= REL_QUEUE_DEPTH; k++) begin
+      count = count | (onehot[0][k] ? 4'(k) : 4'd0);
+    end
+    return count;
+  endfunction
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      release_count[w] = '0;
       for (int e = 0; e < REL_QUEUE_DEPTH; e++) begin
-        release_count[w] = release_count[w] + {3'b000, coalesce[e] && rel_frame[e][WAY_BITS-1:0] == WAY_BITS'(w)};
+        way_coalesce[w][e] = coalesce[e] && rel_frame[e][WAY_BITS-1:0] == WAY_BITS'(w);
       end
+      release_count[w] = count_of(way_coalesce[w]);
     end
   end
 

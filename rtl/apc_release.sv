@@ -44,41 +44,61 @@ module apc_release
   assign port_valid = port_offered && port_ready_shown;
 
   // Compaction
-  // Each staying entry moves towards entry 0 by the number of releases that
-  // leave ahead of it. The move is made in three steps of 1, 2 and 4 places,
-  // lowest count bit first. Two entries never meet on one place, and each
-  // step waits only for its own bit of the count, because rel_pop comes late
-  // out of the coalescing compare in issue.
-  logic [DEPTH-1:0]                 staying;
-  logic [DEPTH-1:0][2:0]            gone_ahead;
-  logic [DEPTH-1:0]                 stage_valid [4];
-  logic [DEPTH-1:0][FRAME_BITS-1:0] stage_frame [4];
-  logic [DEPTH-1:0][2:0]            stage_shift [4];
+  // A staying entry moves to the place given by the number of staying
+  // entries ahead of it, which is its own place less the releases that leave
+  // ahead of it. That count is built one-hot as a prefix of rel_pop in
+  // log2(DEPTH) levels, so each place picks its entry with a one-hot select
+  // instead of waiting for a binary count and a chain of shift stages,
+  // because rel_pop comes late out of the coalescing compare in issue.
+  localparam int LEVELS = $clog2(DEPTH);
+
+  logic [DEPTH-1:0]            staying;
+  logic [DEPTH-1:0][DEPTH-1:0] popped [LEVELS + 1];
+  logic [DEPTH-1:0][DEPTH-1:0] popped_ahead;
+  logic [DEPTH-1:0][DEPTH-1:0] source;
+
+  // One-hot count of the sum of two one-hot counts
+  function automatic logic [DEPTH-1:0] onehot_sum(input logic [DEPTH-1:0] a, input logic [DEPTH-1:0] b);
+    logic [DEPTH-1:0] sum;
+    sum = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      for (int x = 0; x <= k; x++) begin
+        sum[k] = sum[k] | (a[x] & b[k - x]);
+      end
+    end
+    return sum;
+  endfunction
 
   assign staying = rel_valid & ~rel_pop;
 
+  // popped[level][slot] counts rel_pop over the 2**level entries up to slot
+  // and popped_ahead[slot] over every entry ahead of slot. A count of DEPTH
+  // falls off the top, which only popped[LEVELS][DEPTH-1] can reach and
+  // nothing reads.
   always_comb begin
     for (int slot = 0; slot < DEPTH; slot++) begin
-      gone_ahead[slot] = '0;
-      for (int ahead = 0; ahead < slot; ahead++) begin
-        gone_ahead[slot] = gone_ahead[slot] + {2'b00, rel_pop[ahead]};
+      popped[0][slot] = rel_pop[slot] ? DEPTH'(2) : DEPTH'(1);
+    end
+    for (int level = 0; level < LEVELS; level++) begin
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        popped[level + 1][slot] = popped[level][slot];
+        if (slot >= (1 << level)) begin
+          popped[level + 1][slot] = onehot_sum(popped[level][slot], popped[level][slot - (1 << level)]);
+        end
       end
+    end
+    popped_ahead[0] = DEPTH'(1);
+    for (int slot = 1; slot < DEPTH; slot++) begin
+      popped_ahead[slot] = popped[LEVELS][slot - 1];
     end
   end
 
+  // source[place][slot]: entry slot moves to place
   always_comb begin
-    stage_valid[0] = staying;
-    stage_frame[0] = rel_frame;
-    stage_shift[0] = gone_ahead;
-    for (int stage = 0; stage < 3; stage++) begin
-      for (int slot = 0; slot < DEPTH; slot++) begin
-        logic stays_here;
-        logic from_above;
-        stays_here = stage_valid[stage][slot] && !stage_shift[stage][slot][stage];
-        from_above = slot + (1 << stage) < DEPTH && stage_valid[stage][slot + (1 << stage)] && stage_shift[stage][slot + (1 << stage)][stage];
-        stage_valid[stage + 1][slot] = stays_here || from_above;
-        stage_frame[stage + 1][slot] = from_above ? stage_frame[stage][slot + (1 << stage)] : stage_frame[stage][slot];
-        stage_shift[stage + 1][slot] = from_above ? stage_shift[stage][slot + (1 << stage)] : stage_shift[stage][slot];
+    for (int place = 0; place < DEPTH; place++) begin
+      source[place] = '0;
+      for (int slot = place; slot < DEPTH; slot++) begin
+        source[place][slot] = staying[slot] && popped_ahead[slot][slot - place];
       end
     end
   end
@@ -88,15 +108,25 @@ module apc_release
   // goes into the first entry behind them.
   logic [DEPTH-1:0]                 kept;
   logic [DEPTH-1:0]                 after_kept;
+  logic [DEPTH-1:0][FRAME_BITS-1:0] moved;
   logic [DEPTH-1:0][FRAME_BITS-1:0] frame_next;
   logic [DEPTH-1:0]                 valid_next;
 
-  assign kept = stage_valid[3];
+  always_comb begin
+    for (int place = 0; place < DEPTH; place++) begin
+      kept[place] = |source[place];
+      moved[place] = '0;
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        moved[place] = moved[place] | (rel_frame[slot] & {FRAME_BITS{source[place][slot]}});
+      end
+    end
+  end
+
   assign after_kept = ~kept & {kept[DEPTH-2:0], 1'b1};
 
   always_comb begin
     for (int slot = 0; slot < DEPTH; slot++) begin
-      frame_next[slot] = kept[slot] ? stage_frame[3][slot] : port_frame;
+      frame_next[slot] = kept[slot] ? moved[slot] : port_frame;
       valid_next[slot] = kept[slot] || (port_valid && after_kept[slot]);
     end
   end
@@ -164,6 +194,10 @@ module apc_release
       assert ((rel_pop & ~rel_valid) == '0);
       assert (!(port_valid && &kept));
       assert ($countones(kept) == $countones(staying));
+      assert ((kept & (kept + 1'b1)) == '0);
+      for (int place = 0; place < DEPTH; place++) begin
+        assert ($countones(source[place]) <= 1);
+      end
       assert ((rel_valid & (rel_valid + 1'b1)) == '0);
     end else if (!rst_ready) begin
       assert (sweep_busy);
