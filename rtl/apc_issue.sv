@@ -123,12 +123,12 @@ module apc_issue
 
   assign rel_pop = load ? coalesce : '0;
 
-  // Per-way release counts, each summed as a tree of pairs
+  // Per-way release counts
   logic [WAYS-1:0][REL_QUEUE_DEPTH-1:0] way_coalesce;
   logic [WAYS-1:0][3:0]                 release_count;
 
-  // The count is built one-hot from pairs upwards, then encoded, because a
-  // binary adder tree over the late coalesce bits maps to a long XOR chain.
+  // Each count is summed one-hot from pairs upwards and then encoded, because
+  // a binary sum of the late coalesce bits maps to a long XOR chain.
   function automatic logic [3:0] count_of(input logic [REL_QUEUE_DEPTH-1:0] bits);
     logic [REL_QUEUE_DEPTH-1:0][REL_QUEUE_DEPTH:0] onehot;
     logic [REL_QUEUE_DEPTH:0]                      sum;

@@ -44,12 +44,11 @@ module apc_release
   assign port_valid = port_offered && port_ready_shown;
 
   // Compaction
-  // A staying entry moves to the place given by the number of staying
-  // entries ahead of it, which is its own place less the releases that leave
-  // ahead of it. That count is built one-hot as a prefix of rel_pop in
-  // log2(DEPTH) levels, so each place picks its entry with a one-hot select
-  // instead of waiting for a binary count and a chain of shift stages,
-  // because rel_pop comes late out of the coalescing compare in issue.
+  // A staying entry moves towards entry 0 by the number of releases that
+  // leave ahead of it. That number is a one-hot prefix count of rel_pop in
+  // log2(DEPTH) levels, and each place picks its entry with a one-hot select,
+  // because rel_pop comes late out of the coalescing compare in issue and a
+  // binary count feeding shift stages is several levels deeper.
   localparam int LEVELS = $clog2(DEPTH);
 
   logic [DEPTH-1:0]            staying;
@@ -71,7 +70,7 @@ module apc_release
 
   assign staying = rel_valid & ~rel_pop;
 
-  // popped[level][slot] counts rel_pop over the 2**level entries up to slot
+  // popped[level][slot] counts rel_pop over the 2**level entries ending at slot
   // and popped_ahead[slot] over every entry ahead of slot. A count of DEPTH
   // falls off the top, which only popped[LEVELS][DEPTH-1] can reach and
   // nothing reads.
