@@ -9,7 +9,8 @@ four-state check X-1. A third round covered the descriptor version halves
 and the prefetch offer rule (R3-1 and R3-2). A fourth covered the clock gates
 in front of the SRAM clock pins (R4-1 to R4-3). A fifth covered the plan of
 release 1.3, which adds the register ``CTRL`` to a frozen base by a metal-only
-change (CTRL-1 and ECO-1 to ECO-5). Every fix below is the one that
+change (CTRL-1 and ECO-1 to ECO-5), and a sixth the plan of release 1.4, the
+950 MHz grade (SG-1 to SG-5). Every fix below is the one that
 the specification now states. The last column names
 the testbench run, CI check or model run that covers the case.
 
@@ -387,6 +388,64 @@ the testbench run, CI check or model run that covers the case.
        interface text apart from the RTL patch, and lands before it.
      - the order of the commits, and the bench's ``CTRL`` cases run against
        the patched RTL
+   * - SG-1
+     - With the bench of release 1.3 (the base's bench with the ``CTRL``
+       patch) in ``tb/``, the ECO's source step applies that patch again and
+       fails, so ``make ci`` fails, and with the RTL patch in ``rtl/`` too the
+       ECO half of ``make signoff`` does not build.
+     - high
+     - One commit takes the bench, applies the ``CTRL`` RTL patch to
+       ``rtl/`` and retires the ECO's patches, netlist patch, configuration,
+       make targets, CI step and scripts. Release 1.3 builds from its own
+       commit, with the bench and limits of its time.
+     - CI on that commit (lock, design and bench pass)
+   * - SG-2
+     - The flow repaired the offer register and WB status against 80 and 60
+       ps of extra setup margin, for the spare gates of a metal-only change.
+       At 1.0526 ns the offer register's cone is the hint compare and the
+       quota pick, and repair would chase margin that sign-off does not ask
+       for.
+     - medium
+     - The margins left the flow with the ``CTRL`` RTL patch.
+     - the flow's constraints (``flow/constraints.tcl`` sets no pin
+       uncertainty) and the trials' repair logs
+   * - SG-3
+     - r27 went from +12.9 ps at placement to -140.1 ps on the tree before
+       repair, -82.2 ps after global-route repair and -61.1 ps routed, and
+       was saved only by its routing ECO. A trial 5% short of the period
+       would lose the same.
+     - high
+     - Detailed routing starts only when setup at SS is at 0 ps or better at
+       placement with ideal clocks and on the tree after repair
+       (``flow/route.tcl`` stops otherwise). Placement now repairs setup,
+       and global routing repairs setup in up to three passes on the routes
+       of the pass before, because routing the first pass's nets again took
+       trial t1b from -12.5 back to -140.3 ps (+0.7 ps after the second).
+     - the gate in ``flow/route.tcl``, seen to stop on t2's placement
+       (-76.5 ps), and the stage table of each run record
+   * - SG-4
+     - A register ahead of the east response port moves the idle lookup
+       from 6 to 7 cycles, and the bench, which checks order and outcome
+       within windows, still passes.
+     - high
+     - No output moves by a cycle. ``make lockstep`` compares release 1.3's
+       RTL with its ``CTRL`` patch against the current RTL on every output
+       at every edge of its clock, over the bench's twelve runs and three
+       more random seeds with both resets, and runs in CI.
+     - ``make lockstep`` in CI, and ``make lockstep-case``, which fails it on
+       a copy whose responses leave one cycle late (the bench passes that
+       copy)
+   * - SG-5
+     - ``cmp_resp_ready`` selects the response register's next value in the
+       same cycle. At 1.0526 ns the path has 427.6 ps less setup, and it
+       took about 535 ps in r15.
+     - medium
+     - The specification's timing budget has the row. Each register that
+       the ready steers takes its next value for both values of the pin,
+       and the pin selects one of the two at the flops. On r27's final
+       database at the new period the path had -48.9 ps (record m1).
+     - the ``cmp_resp_ready`` kind of ``make endpoint-slack`` in the run
+       records
 
 Surviving mutants
 -----------------
@@ -423,12 +482,12 @@ logic).
        pin, so the macro still gets a clock edge only on cycles where the
        design reads, and on those cycles ``ren_in`` is 1 anyway. The mutant
        changes no edge on which the macro reads.
-   * - 102 (control)
+   * - 106 (control)
      - ``test_mode`` stuck at 0 in the bypass of
+       ``u_dma_bridge.u_cpl_fifo.u_rd_rst_back``, in the logic of
        ``u_dma_bridge.u_desc_fifo.u_wr_rst_back``
      - survives
-     - Synthesis merges this synchronizer with
-       ``u_cpl_fifo.u_rd_rst_back`` (same clock, same input). With
+     - Synthesis merges the two synchronizers (same clock, same input). With
        ``test_mode`` high, the mutant makes the FIFO pointers clear three
        ``clk`` edges after ``rst_n`` falls and rises, instead of at once.
        The FIFO halves still stop at once, because their holds also take the
@@ -462,18 +521,7 @@ These were found by reasoning or by the models and are not fixed.
   gated subtree, so gate-enable paths lose that time, and gated and ungated
   leaves without a common path get no pessimism removal. Run c3 needs 5,657
   hold buffers, most of them on functional paths and SRAM inputs.
-- In the shift mode the constraints hold ``scan_en`` at 1 by case analysis,
-  and the constant reaches the test enable of every clock gate. OpenSTA then
-  disables the gate's clock arc (``report_disabled_edges`` gives ``CLK
-  GCLK constant SE=1`` on each), so the shift mode's timing sees no clock at
-  the 5,514 register and SRAM clock pins behind the gates, and only the 2,005
-  ungated ones keep theirs (``make tree-record`` on r26's tree stage). The
-  shift paths between gated flops are therefore timed only in the functional
-  mode, where every scan input keeps its checks on the same clock arcs.
-  ``make scan-inputs`` on r26's final database: in ``shift`` 2,133 of the
-  7,703 scan inputs have a clock at their flop; in ``func`` all 7,703 do,
-  with +8.2 ps of hold at FF and +200.1 ps of setup at SS at the functional
-  periods, which are stricter than the shift period. Found by the tree
-  record after the base's run of record had started. A fix belongs in the shift mode's constraints (the
-  case value on the flops' scan enables only, not on the gates' test
-  enables) and is not made in release 1.3.
+- The timing ECO's repair takes the wires off more nets than it changes: on
+  r27's first round, 162 nets enter routing without wires against the 55
+  that the repair reports, and 105 of the other 107 are on cells that it
+  resized. Which command removes them was not traced (record e28).

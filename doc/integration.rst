@@ -455,38 +455,26 @@ die) and 540 of 53,298 standard cells. At the typical corner their leakage was
 0.55 uW, and the clock pins of the 36 flops drew 52 uW (0.1% of the block's
 power on the workload), with the gates' inputs held low.
 
-Release 1.3: CTRL on the frozen base
+CTRL and the spares from release 1.4
 ------------------------------------
 
-Release 1.3 adds one register, ``CTRL`` at ``0x824`` (interface document,
-section Configuration registers). Bit 0, ``PF_OFF``, stops prefetching while
-it is 1; bits 15 to 1 are reserved, read as 0 and ignore writes. A write
-answers ``CFG_DONE`` and a read returns the register, so 0x824 is no longer
-unmapped (interface document, section Configuration space). It resets to 0 on
-a core reset and keeps its value through a NoC reset. With ``PF_OFF`` at 0 the
-block behaves as release 1.2. A write takes effect on the prefetch slot loaded
-into IS on the second edge after the write leaves WB (specification, section
-Prefetch), which is before its ``CFG_DONE`` response reaches the port, so no
-prefetch lookup is issued after that response while ``PF_OFF`` is 1.
-Prefetches issued before the write complete as usual.
+``CTRL`` at ``0x824`` (interface document, section Configuration registers)
+came in release 1.3 by a metal-only change on spare cells. Bit 0, ``PF_OFF``,
+stops prefetching while it is 1; bits 15 to 1 are reserved, read as 0 and
+ignore writes. It resets to 0 on a core reset and keeps its value through a
+NoC reset. A write takes effect on the prefetch slot loaded into IS on the
+second edge after the write leaves WB (specification, section Prefetch), so no
+prefetch lookup is issued after its ``CFG_DONE`` response while ``PF_OFF`` is
+1.
 
-The change was made on metal alone, from spare cells, on the frozen base of
-1.3. Nothing at the block's boundary changes: the outline, the pins and their
-order, the M7 bands, the feed points, the clock trees, the scan chains and
-their order, and every mask from V3 up are those of the base. The top level
-takes the hand-off views of release 1.3 from ``build/eco`` (``make
-eco-handoff``), which are written from the ECO's routed database; the base's
-views in ``build/apc`` are those of the frozen base without ``CTRL``.
-
-The ECO takes 31 of the 540 spare cells, from groups 09, 10, 21, 28, 29, 30,
-31, 33 and 34, which stand beside the directory's CMP and WB registers and,
-for group 21, north of the macro columns where the ``PF_OFF`` wire turns
-west. The flop that holds ``PF_OFF`` is the spare flop of group 10: its
-clock and its place in scan chain (``scan_chains.txt``) are those of the
-base, so ATPG patterns shift through it as before and now also load and
-observe it. 509 spares stay free for a later change, among them 35 of the 36
-spare flops. The spares record of the run of record (``runs/``) lists each
-used cell with its place and the nets that it joins.
+From release 1.4 ``CTRL`` is written in the RTL, with the same behaviour at
+every port in every cycle (``make lockstep`` compares the two), and the block
+is built and signed off as one level, ``apc``, whose views ``make handoff``
+writes into ``build/apc``. The 540 spare cells stay in the base with the plan
+above. The metal-only ECO scripts of release 1.3 are not kept in the flow,
+since no target would run them: a later metal-only change starts from that
+release's commit (0a1e658), whose ``eco/README.rst`` gives the steps, and
+carries its own netlist patch for the spares of the database it changes.
 
 Hand-off views
 --------------
