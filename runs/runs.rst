@@ -464,6 +464,56 @@ global routing and DRC from detailed routing.
      - 0
      - 52,689
      - 56.0%
+   * - m1
+     - r27's ``final.odb`` and flow SPEF, timed at 1052.6 ps
+     - routed and extracted (release 1.3), ``make endpoint-slack``
+     - -113.4
+     - -52.8
+     - not run
+     - not run
+     - not run
+     - 52,689
+     - 56.0%
+   * - t1
+     - b378860 with the constraints of 8bdd8d1
+     - clock tree, repaired
+     - +0.1 (placement -76.5)
+     - 0.0 (placement -5.9)
+     - +8.5
+     - not run
+     - not run
+     - 51,973
+     - 55.7%
+   * - t1b
+     - t1's tree with the global-route stage of 098a6d2
+     - global route, repaired in two setup passes
+     - +0.7 (-210.4 before repair)
+     - 0.0
+     - +0.8
+     - 0
+     - not run
+     - 53,209
+     - not read
+   * - t2
+     - 379aeb6 with the placement repair of 098a6d2
+     - clock tree, repaired
+     - -1.4 (placement -76.5)
+     - 0.0 (placement -129.7)
+     - -1.5
+     - not run
+     - not run
+     - 53,456
+     - 56.6%
+   * - t3
+     - 558eb80
+     - clock tree, repaired
+     - -2.6 (placement -39.3)
+     - -0.1 (placement -34.3)
+     - +7.5
+     - not run
+     - not run
+     - 53,734
+     - 56.9%
 
 Records: ``p1_p2_prefetch_loop.rst``, ``p3_loops_cut.rst``,
 ``c1_first_tree.rst``, ``c2_c3_tree_and_chains.rst``, ``r4_first_route.rst``,
@@ -478,4 +528,5 @@ Records: ``p1_p2_prefetch_loop.rst``, ``p3_loops_cut.rst``,
 ``r23_spares_and_eco_trial.rst``, ``e24_eco_extracted_wires.rst``,
 ``e25_eco_trial_routed.rst``, ``r25_r26_frozen_base_candidate.rst``,
 ``e26_eco_trials_on_r26.rst``, ``r27_run_of_record.rst``,
-``e28_eco_route_cut_wires.rst``.
+``e28_eco_route_cut_wires.rst``, ``m1_r27_at_950mhz.rst``,
+``t1_t3_950mhz_trials.rst``.

@@ -1,0 +1,83 @@
+t1 to t3: first trials at 950 MHz
+=================================
+
+The trials build the block with ``clk`` at 1052.6 ps from clean build
+folders, each from a clone of the commit named in the run table, with the
+stages pinned to 4 threads while other trials and checks shared the 15 cores.
+None of them is a run of record, and none reached detailed routing with the
+gate of ``flow/route.tcl`` passed.
+
+t1: the RTL of release 1.3 with CTRL, at the new period
+-------------------------------------------------------
+
+t1 is the first landing's RTL (``CTRL`` in the RTL, nothing else changed for
+timing), with the new constraints. Placement gave -76.5 ps with ideal clocks
+(total -5.9 ns), worst from ``u_ingress.count[1]_reg`` through issue's request
+match and the release queue's shifts to ``u_release.g_entry[0].frame[3]_reg``
+in 24 cells. The tree stage started repair at -158.2 ps (total -95.6 ns) and
+ended at +0.1 ps with 1,216 hold buffers and 0.9% SLVT.
+
+Global routing then read -210.4 ps before repair, from
+``u_prefetch.g_tenant[6].under_quota_reg`` in the east to
+``u_prefetch.offer_set[3]_reg``. On the tree stage's placement estimates the
+same path had +6.9 ps: the launch clock reached the quota register at 400.8
+ps and the offer register at 346.7 ps, and on the global routes the capture
+clock arrived 38 ps earlier still while the data took 225 ps more, mostly on
+wires of 80 um and more across the block (one ``AO21x1`` stage 126.7 ps,
+one ``INVx1`` with 189 ps of slew). Global routing needed seven extra
+iterations to remove overflow and ended at 500,658 um of wire.
+
+Probes in t1's global-route stage showed where its repair was lost::
+
+  global_route: routed, setup -210.4 ps (total -20333.7) at SS
+  global_route: probe after setup repair, setup -12.5 ps (total -231.6)
+  global_route: probe after legalizing, setup -12.5 ps (total -231.6)
+  global_route: probe after rerouting, setup -140.3 ps (total -7703.2)
+
+The repair's changed nets, routed again, came out far longer than repair had
+estimated them (``u_issue.is_op[74]_reg`` drove 27.3 fF at 350.8 ps of slew
+after the reroute). Legalizing cost nothing.
+
+t1b: repair in passes
+---------------------
+
+t1b ran the new global-route stage on t1's tree: setup repair, legalizing,
+rerouting and re-estimating in up to three passes, each on the routes of the
+pass before::
+
+  global_route: setup pass 1, setup -140.3 ps (total -7703.2) at SS
+  global_route: setup pass 2, setup 0.7 ps (total 0.0) at SS
+  global_route: setup at SS after repair (ps)      0.7 (total 0.0)
+  global_route: hold at FF after repair (ps)       0.8 (total 0.0)
+
+with 2.4% SLVT (1,298 of 53,209 cells). The stage took about 60 minutes on
+4 threads beside the other trials. Detailed routing of t1b, by hand and
+with the gate overridden since t1's placement was below 0 ps, had not ended
+when this record was written, so no routed figure of it is given here.
+
+t2: slot gates and the response port
+------------------------------------
+
+t2 adds the prefetch slot gates that open on early terms, the response
+registers that take both next values ahead of ``cmp_resp_ready``, and setup
+repair at placement. The slot flops' D pins now carry the whole insert
+decode, so placement started its repair at -117.4 ps (total -208.2 ns) on
+``u_prefetch.g_slot[42].hint[9]_reg/D`` and ended at -76.5 ps (total -129.7
+ns). The tree stage started at -146.8 ps and ended at -1.4 ps setup and -1.5
+ps hold, with 1.7% SLVT. No ICG enable was among the worst paths on the tree.
+
+t3
+--
+
+t3 adds the release queue, ingress and issue changes to t2. Placement
+ended its repair at -39.3 ps (total -34.3 ns), and every one of its worst
+paths now runs from the hint port register ``u_prefetch.port_data`` to the
+slot hints: the release queue, issue and ingress no longer appear. The tree
+stage started repair at -105.8 ps (total -151.1 ns) and ended at -2.6 ps
+setup (total -55.8 ps) and +7.5 ps hold, with 0.6% SLVT (327 of 53,734
+cells), its worst paths again from ``port_data`` to the slot hints. Both
+stages miss the routing gate.
+
+What follows: the prefetch insert and offer cones and the directory's CMP
+loop set the worst paths at placement and on the tree. They are reworked
+before the next trial, and the next trial must meet the routing gate.
