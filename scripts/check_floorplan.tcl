@@ -42,9 +42,11 @@ while {[gets $netlist line] >= 0} {
   }
 }
 close $netlist
+# The outline was fixed at RTL freeze at 50%. The logic that release 1.4 adds for timing raises the
+# starting utilization inside the same outline, which is held to 55% so the rows keep room for repair.
 set start_utilization [expr {100 * $synthesized_area / $core_area}]
-if {abs($start_utilization - 50) > 1} {
-  fail [format "starting utilization is %.1f%%, not 50%%" $start_utilization]
+if {$start_utilization < 49 || $start_utilization > 55} {
+  fail [format "starting utilization is %.1f%%, outside 49%% to 55%%" $start_utilization]
 }
 # Placed utilization leaves out the fillers of a finished database
 set placed_area 0.0
