@@ -494,6 +494,16 @@ global routing and DRC from detailed routing.
      - not run
      - 53,209
      - not read
+   * - t1b routed
+     - the same, routed by hand with ``ROUTE_UNGATED=1``
+     - detailed route, extracted, before the timing ECO
+     - +3.6
+     - 0.0
+     - +8.6
+     - 0
+     - 0
+     - 53,209
+     - not read
    * - t2
      - 379aeb6 with the placement repair of 098a6d2
      - clock tree, repaired

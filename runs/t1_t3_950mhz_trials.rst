@@ -51,9 +51,23 @@ pass before::
   global_route: hold at FF after repair (ps)       0.8 (total 0.0)
 
 with 2.4% SLVT (1,298 of 53,209 cells). The stage took about 60 minutes on
-4 threads beside the other trials. Detailed routing of t1b, by hand and
-with the gate overridden since t1's placement was below 0 ps, had not ended
-when this record was written, so no routed figure of it is given here.
+4 threads beside the other trials.
+
+t1b was then routed by hand with the gate overridden, since t1's placement
+was below 0 ps, with the stage scripts of the same commit on 6 threads. The
+router was clean after nine passes (27,532, 5,747, 4,683, 215, 22, 5, 3, 3,
+0 violations), in about two hours beside the other trials. On the extracted
+wires, as the timing ECO reads them::
+
+  eco: routed, setup 3.6 ps (total 0.0) at SS, hold 8.6 ps (total 0.0) at FF
+  eco: 0 slew and capacitance violations
+  eco: clock clk, 218 port registers, mean arrival 326.6 ps at SS, largest distance 51.8 ps
+  eco: 10 clock leaves over 50 ps at SS, 2 port registers over 40 ps before their mean
+
+So with the passes, release 1.3's logic routes at 1.0526 ns with the little
+slack that global routing left, where r27 lost 20.9 ps from global routing
+to the extracted wires. Its timing ECO was started after this record, and
+its placement and tree stage still miss the routing gate.
 
 t2: slot gates and the response port
 ------------------------------------
