@@ -64,10 +64,10 @@ wires, as the timing ECO reads them::
   eco: clock clk, 218 port registers, mean arrival 326.6 ps at SS, largest distance 51.8 ps
   eco: 10 clock leaves over 50 ps at SS, 2 port registers over 40 ps before their mean
 
-So with the passes, release 1.3's logic routes at 1.0526 ns with the little
-slack that global routing left, where r27 lost 20.9 ps from global routing
-to the extracted wires. Its timing ECO was started after this record, and
-its placement and tree stage still miss the routing gate.
+So with the passes, release 1.3's logic keeps at 1.0526 ns the slack that
+global routing left it (+0.7 ps there, +3.6 ps on the extracted wires). Its
+timing ECO was started after this record, and its placement still misses
+the routing gate.
 
 t2: slot gates and the response port
 ------------------------------------
