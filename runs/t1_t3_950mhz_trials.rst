@@ -92,6 +92,41 @@ setup (total -55.8 ps) and +7.5 ps hold, with 0.6% SLVT (327 of 53,734
 cells), its worst paths again from ``port_data`` to the slot hints. Both
 stages miss the routing gate.
 
-What follows: the prefetch insert and offer cones and the directory's CMP
-loop set the worst paths at placement and on the tree. They are reworked
-before the next trial, and the next trial must meet the routing gate.
+The prefetch rework
+-------------------
+
+The prefetch queue was then reworked on c7c0a3b, judged by placements of its
+own (``make place``, 4 threads). The step on the hint pins is compared in
+two parts with every slot's hint on the edge that registers it, and a
+registered move code picks the part that belongs to each slot, so
+``goes_before`` starts at flops; ``marked`` holds a thermometer; each slot
+keeps its tenant's quota state one edge ahead; and the late selects (take,
+drop, returns, demand step) pick among values formed in advance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Block worst / total (ps)
+     - ``u_prefetch`` worst (ps)
+     - Below 0 / below +60 ps
+   * - c7c0a3b
+     - -118.2 / -210,174.8
+     - -118.2 (hint from ``port_data``)
+     - 2,179 / 2,202
+   * - one compare flop per slot
+     - -216.3 / -15,310.0
+     - -216.3 (the compare at the pins)
+     - 243 / 697
+   * - 380fab1, two-part compare
+     - -31.6 / -1,647.4
+     - -11.0 (``quota_ahead`` from ``u_directory.wb_op``)
+     - 10 / 107
+
+The block's worst in the last placement runs from ``rst_n`` into
+``u_scoreboard``. Synthesis gave 53,587 cells (+2,759) and 7,929 flops (+261),
+6,948.0 um2 (+5.2%). The rework is not yet in a trial of its own with the
+release queue changes of t3.
+
+What follows: the directory's CMP loop and the remaining offer and quota
+paths, then a trial that must meet the routing gate.
