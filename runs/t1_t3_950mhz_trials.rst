@@ -125,8 +125,20 @@ drop, returns, demand step) pick among values formed in advance.
 
 The block's worst in the last placement runs from ``rst_n`` into
 ``u_scoreboard``. Synthesis gave 53,587 cells (+2,759) and 7,929 flops (+261),
-6,948.0 um2 (+5.2%). The rework is not yet in a trial of its own with the
-release queue changes of t3.
+6,948.0 um2 (+5.2%). On main with t3's changes (62505f2) ``make lockstep``
+passed its 15 runs, but CI's mutants check caught only 25 of 30 mutants
+(83.3%, at least 85% needed)::
+
+  survivor 4 (all): rtl/apc_prefetch.sv:671: u_prefetch.g_tenant[13].inuse_value[4] inverted in 'inuse_value - 8'd1'
+  survivor 24 (all): rtl/apc_prefetch.sv:669: u_prefetch.g_tenant[10].inuse_value[6] stuck at 0 in 'inuse_value == quota_next'
+  survivor 29 (all): rtl/apc_prefetch.sv:679: u_prefetch.g_tenant[3].inuse_less stuck at 0 in '2'b11: begin'
+  survivor 94 (control): rtl/apc_prefetch.sv:449: u_prefetch.load_high[13] stuck at 1 in 'hold[slot] || load_high[slot]'
+  survivor 1 (all): rtl/apc_release.sv:65: u_release.popped[1] stuck at 0 in 'a[x] & b[k - x]'
+
+so the rework was reverted before landing. Its quota compares of INUSE
+against QUOTA and its neighbours, and the move code's hold term, need tests
+that reach them, and ``tb/`` is locked. Survivor 1 is in the release queue of
+t3, which the draw on 3ec30e0 did not hit (29 of 30 there).
 
 What follows: the directory's CMP loop and the remaining offer and quota
 paths, then a trial that must meet the routing gate.
