@@ -455,7 +455,9 @@ more in control logic. One draw left three survivors. Mutant 101 now fails
 the ``prefetch`` run, and the other two change no port under the
 specification's rules, for the reasons given here. Both stay listed as
 survivors, and the check passes with them (29 of 30, 19 of 20 in control
-logic).
+logic). The draw on release 1.4's RTL (CI on e03381b) left survivor 1 in the
+new release compaction beside 16 and 107 and passed; it is listed below
+without a test yet.
 
 .. list-table::
    :header-rows: 1
@@ -482,10 +484,18 @@ logic).
        pin, so the macro still gets a clock edge only on cycles where the
        design reads, and on those cycles ``ren_in`` is 1 anyway. The mutant
        changes no edge on which the macro reads.
-   * - 106 (control)
+   * - 1
+     - ``u_release.popped[1]`` stuck at 0 in the one-hot prefix count of the
+       release queue (release 1.4's compaction)
+     - survives
+     - Not yet explained or caught: no run of the bench pops two releases
+       ahead of a kept entry in the pattern that this bit decides, as far as
+       the draw shows. A test for it is still to be written, and ``tb/`` is
+       locked for release 1.4.
+   * - 107 (control)
      - ``test_mode`` stuck at 0 in the bypass of
        ``u_dma_bridge.u_cpl_fifo.u_rd_rst_back``, in the logic of
-       ``u_dma_bridge.u_desc_fifo.u_wr_rst_back``
+       ``u_dma_bridge.u_desc_fifo.u_wr_rst_back`` (drawn as 102 and 106 before)
      - survives
      - Synthesis merges the two synchronizers (same clock, same input). With
        ``test_mode`` high, the mutant makes the FIFO pointers clear three

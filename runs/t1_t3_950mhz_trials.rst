@@ -137,8 +137,9 @@ passed its 15 runs, but CI's mutants check caught only 25 of 30 mutants
 
 so the rework was reverted before landing. Its quota compares of INUSE
 against QUOTA and its neighbours, and the move code's hold term, need tests
-that reach them, and ``tb/`` is locked. Survivor 1 is in the release queue of
-t3, which the draw on 3ec30e0 did not hit (29 of 30 there).
+that reach them, which are still to be written with ``tb/`` locked. Survivor
+1 is in the release queue of t3: CI on e03381b drew it too and passed with it
+and survivors 16 and 107 (design review, Surviving mutants).
 
 What follows: the directory's CMP loop and the remaining offer and quota
 paths, then a trial that must meet the routing gate.
