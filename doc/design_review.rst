@@ -488,10 +488,9 @@ without a test yet.
      - ``u_release.popped[1]`` stuck at 0 in the one-hot prefix count of the
        release queue (release 1.4's compaction)
      - survives
-     - Not yet explained or caught: no run of the bench pops two releases
-       ahead of a kept entry in the pattern that this bit decides, as far as
-       the draw shows. A test for it is still to be written, and ``tb/`` is
-       locked for release 1.4.
+     - Not analysed yet: whether the bit can change an output, and which
+       test would catch it, is open. ``tb/`` is locked for release 1.4, so a
+       test would need a bench of its own.
    * - 107 (control)
      - ``test_mode`` stuck at 0 in the bypass of
        ``u_dma_bridge.u_cpl_fifo.u_rd_rst_back``, in the logic of
