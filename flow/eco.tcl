@@ -151,6 +151,46 @@ if {[llength $slow_leaves] || [llength $early_registers]} {
 }
 repair_design -slew_margin 10 -cap_margin 10
 restore_extracted $block $eco_spef $pins_before
+
+# repair_design judges every net on a placement estimate, which reads a long net on the routed layers
+# far faster than its extraction. In r29's first round it found 25 nets over the limit where the
+# extracted wires had 73 pins over it, and after routing 62 pins were still over 320 ps at FF (up to
+# 370 ps, on a BUFx24 net of 67 loads over 21 x 34 um and a BUFx6f net of 17 loads over 42 x 51 um).
+# So each signal net whose slowest load is over the target on the extracted wires, at SS or FF, gets
+# a buffer for the far half of its loads, of the driver's cell if that is a buffer. The target lies
+# below the Liberty limit of 320 ps, which sign-off applies at every corner, to leave room for routing.
+set eco_signal_slew_target 300
+proc eco_slow_signal_nets {target} {
+  set slow {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $target} {
+          lappend slow $net
+          break
+        }
+      }
+    }
+  }
+  return $slow
+}
+set slow_nets [eco_slow_signal_nets $eco_signal_slew_target]
+set split 0
+foreach net $slow_nets {
+  set cell BUFx12f_ASAP7_75t_L
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set cell ""
+    }
+  }
+  incr split [eco_split_far_half $net $cell eco_slewbuf_${tag}_$split eco_slewnet_${tag}_$split]
+}
+puts "eco: [llength $slow_nets] signal nets over $eco_signal_slew_target ps on the extracted wires, $split split"
+restore_extracted $block $eco_spef $pins_before
 puts [format "eco: clock and slew repairs, setup %.1f ps (total %.1f) at SS, hold %.1f ps (total %.1f) at FF" \
   {*}[slack_figures]]
 

@@ -114,6 +114,13 @@ proc eco_slow_clock_leaves {target} {
 
 # Second buffer for the far half of a leaf's sinks
 proc eco_split_leaf {net serial} {
+  return [eco_split_far_half $net "" eco_clkbuf_split_$serial eco_clknet_split_$serial]
+}
+
+# A buffer at the centre of the half of a net's loads that lies farther from its driver, driving that
+# half: of the driver's own cell when cell is empty. Returns 1 when the buffer went in, 0 for a net with
+# no driving cell or fewer than two loads.
+proc eco_split_far_half {net cell buffer_name net_name} {
   set driver ""
   set loads {}
   foreach iterm [$net getITerms] {
@@ -152,10 +159,12 @@ proc eco_split_leaf {net serial} {
   }
   set count [llength $far]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set cell [[[$driver getInst] getMaster] getName]
+  if {$cell eq ""} {
+    set cell [[[$driver getInst] getMaster] getName]
+  }
   insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins $pins \
     -location [list [expr {double($x) / $count / $dbu}] [expr {double($y) / $count / $dbu}]] \
-    -buffer_name eco_clkbuf_split_$serial -net_name eco_clknet_split_$serial
+    -buffer_name $buffer_name -net_name $net_name
   return 1
 }
 
