@@ -425,6 +425,10 @@ the testbench run, CI check or model run that covers the case.
        without the flag). Global routing repairs nothing, because every
        reroute after a resistance-aware route stops with GRT-0183, so the
        timing ECO repairs on the extracted wires (r29 routed at -25.7 ps).
+       Its ``repair_design`` judges nets on placement estimates, so the ECO
+       also splits each signal net whose slowest load is over 300 ps on the
+       extracted wires (r29's first round left 62 pins over the 320 ps
+       limit; trial t7 of the split ended with none).
      - the gate in ``flow/route.tcl``, seen to stop on t2's placement
        (-76.5 ps), and the stage table of each run record
    * - SG-4
@@ -498,7 +502,7 @@ the testbench run, CI check or model run that covers the case.
      - The specification gives the block 2.2% on each rail and the top level
        0.8%, and a sign-off goal holds the block's worst rail to 2.2%.
      - sign-off's ``ir`` check and the ``ir_drop_pct`` goal in the run of
-       record
+       record (r31: 1.72% on ``VDD``, 1.86% on ``VSS``)
 
 Surviving mutants
 -----------------
@@ -613,6 +617,11 @@ These were found by reasoning or by the models and are not fixed.
   gated subtree, so gate-enable paths lose that time, and gated and ungated
   leaves without a common path get no pessimism removal. Run c3 needs 5,657
   hold buffers, most of them on functional paths and SRAM inputs.
+- The bench's reset runs keep a release on offer while ``rst_n`` falls, which
+  the interface document (section Resets seen at the ports) now forbids, and
+  its reference model applies that release after the clear, as the port
+  does. So those runs check a case outside the protocol, and no run checks
+  that the compute side withdraws the release.
 - The timing ECO's repair takes the wires off more nets than it changes: on
   r27's first round, 162 nets enter routing without wires against the 55
   that the repair reports, and 105 of the other 107 are on cells that it

@@ -229,7 +229,9 @@ top level, whose drops add (specification, section Floorplan):
      - 0.8% (5.6 mV)
 
 Sign-off holds the block to its share with ideal supplies at the 30 feed points
-of each rail. The top level's grid must keep its own static drop to each feed
+of each rail. Run r31, release 1.4's run of record, measured 1.72% (12.1 mV)
+on ``VDD`` and 1.86% (13.0 mV) on ``VSS``, both worst at the pin SRAM
+(``u_directory.u_pin.u_macro``), at 45.51 mW on the workload. The top level's grid must keep its own static drop to each feed
 point within its share at the current above, on top of the other copies'
 loads.
 
@@ -279,10 +281,14 @@ neighbour's hold time at an output is taken as 0.
      - 4
    * - ``rst_n``, ``noc_rst_n``
      - asynchronous
-     - none, bounded at 1,000 ps inside the block without a hold check
+     - none; in the functional mode bounded at 1,000 ps inside the block
+       without a hold check, and held at 1 in the shift mode
      - 4
 
 In the shift mode both clocks run at 10 ns and every budget is 4,000 ps.
+The tester holds ``rst_n`` and ``noc_rst_n`` at 1 for the whole shift, and
+the shift constraints set both to 1 by case analysis, so no reset path is
+timed there.
 
 The clock insertion delay of each tree is in the Liberty model as the minimum
 and maximum clock tree path of the clock pin. The figures below are the

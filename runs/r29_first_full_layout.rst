@@ -109,3 +109,39 @@ r29 is not signed off: its run ended before ``signoff``, the own checks and
 the worst-path report, so it has no power, IR-drop, DRC, LVS or sign-off
 timing figure. The IR-drop share of 2.2% is unmeasured on any 1.4 layout.
 
+Continued as a trial: finish and sign-off of the first round
+-------------------------------------------------------------
+
+From 21:03 to 22:12 the same day r29's build was taken on from
+``eco_round1.odb`` by a script outside the repository, as a trial: the
+ECO's rounds 2 to 4, the finish stage, the hand-off views and ``signoff
+run signoff/apc.toml -j 4`` into a folder of its own, beside the start of the
+next clean run. The script did not pass ``SDC`` to ``flow/eco.tcl``, which
+stopped at once (``can't read "::env(SDC)"``), so no further round ran and
+the finish stage took the first round's routed result as it stood::
+
+  finish: setup at SS 3.3 ps (total 0.0), hold at FF 5.6 ps (total 0.0), extracted
+
+``signoff`` then ended with SIGNOFF FAIL, 28 passed, failed ``electrical``
+and ``record`` (the latter since the run was not ``--record``). Its figures:
+setup +2.8 ps at SS, hold +5.9 ps at FF, power 45.507 mW on the workload
+(goal 48.3 mW), IR drop 1.86% (13.0 mV; the block's share is 2.2%), 0 DRC
+violations, 55,291 cells before the ECO, wires 454,100 um; ``goals`` passed
+13 of 13. ``electrical`` failed on slew at every corner and in both modes,
+against the Liberty limit of 0.32 ns::
+
+  fail slew/func/SS: 49 pins over; worst _92598_/B1 0.3574 ns (at most 0.32), _92602_/A2 0.3572 ns (at most 0.32)
+  fail slew/func/TT: 32 pins over; worst _92598_/B1 0.3513 ns (at most 0.32), _92602_/A2 0.3511 ns (at most 0.32)
+  fail slew/func/FF: 43 pins over; worst _92214_/A1 0.3705 ns (at most 0.32), _92217_/A1 0.3704 ns (at most 0.32)
+
+The pins lie on eight nets, for example ``net11032`` (a ``BUFx24`` that
+repair had put in, 67 loads over 20.6 x 34.3 um) and ``net9771`` (a
+``BUFx6f``, 17 loads over 41.9 x 50.8 um). The flow's own check of the
+routed database before the first round already counted 73 pins over the
+limit (``reports/eco_electrical_before.txt``), 62 after it. The first
+round's ``repair_design`` found only 25 nets to mend: it judges every net
+on a placement estimate, which reads these long nets on the routed layers
+far faster than their extraction, and mended ``net9771`` not at all. The
+ECO has since split each signal net whose slowest load is over 300 ps on
+the extracted wires (trial t7 and the run after it).
+

@@ -585,6 +585,51 @@ global routing and DRC from detailed routing.
      - 0
      - 55,291
      - 58.5%
+   * - r29, continued
+     - as r29, taken on from its first ECO round by a script outside the
+       repository, with no further round (record)
+     - sign-off: SIGNOFF FAIL, ``electrical`` (49 pins over the 320 ps slew
+       limit at SS, 43 at FF)
+     - +2.8
+     - 0.0
+     - +5.9
+     - 0
+     - 0
+     - 55,291 before the ECO
+     - not read
+   * - r30
+     - 05ca151 (``make signoff RECORD=1``, stopped by hand in detailed
+       routing when the ECO's slew fault was found)
+     - global route
+     - -32.1 (tree +11.9, placement +3.4)
+     - -1.8
+     - -7.7
+     - 0
+     - not run
+     - 55,291
+     - 58.5%
+   * - t7
+     - ce06fe1, the ECO only, on a copy of r29's detailed route (record)
+     - timing ECO, third round judged on extracted wires
+     - +5.9
+     - 0.0
+     - +8.1
+     - 0
+     - 0
+     - 55,291 + 95
+     - not read
+   * - r31
+     - ce06fe1 (``make signoff RECORD=1``, the run of record of release
+       1.4, record)
+     - sign-off: SIGNOFF PASS, extracted
+     - +5.2 (ECO judged +5.9, detailed route -25.7, global route -32.1,
+       tree +11.9, placement +3.4)
+     - 0.0
+     - +7.9
+     - 0
+     - 0
+     - 55,386
+     - 58.5%
 
 Records: ``p1_p2_prefetch_loop.rst``, ``p3_loops_cut.rst``,
 ``c1_first_tree.rst``, ``c2_c3_tree_and_chains.rst``, ``r4_first_route.rst``,
@@ -601,4 +646,4 @@ Records: ``p1_p2_prefetch_loop.rst``, ``p3_loops_cut.rst``,
 ``e26_eco_trials_on_r26.rst``, ``r27_run_of_record.rst``,
 ``e28_eco_route_cut_wires.rst``, ``m1_r27_at_950mhz.rst``,
 ``t1_t3_950mhz_trials.rst``, ``t4_t6_repaired_rtl_trials.rst``,
-``r29_first_full_layout.rst``.
+``r29_first_full_layout.rst``, ``t7_eco_slew_split.rst``, ``r31_run_of_record.rst``.
