@@ -292,14 +292,13 @@ timed there.
 
 The clock insertion delay of each tree is in the Liberty model as the minimum
 and maximum clock tree path of the clock pin. The figures below are the
-register and SRAM clock arrivals of run r27's final database with its SPEF
-in the functional mode (``make tree-record-final``): the late arrival at SS
-and the early arrival at FF, with the constraints' derates and their
-driving cell (``BUFx4_ASAP7_75t_L``) on the clock ports. The model's clock
-tree paths have neither (221.7 to 322.0 ps for ``clk`` at SS in r27's
-``apc_ss.lib``). The arrivals are not from ``signoff``'s own extraction. The ECO of release 1.3
-leaves the clock tree as it is (``signoff``'s ``frozen`` check, 14 of 14
-in r27).
+register and SRAM clock arrivals of run r31's final database (release 1.4)
+with its SPEF in the functional mode (``make tree-record-final``): the late
+arrival at SS and the early arrival at FF, with the constraints' derates and
+their driving cell (``BUFx4_ASAP7_75t_L``) on the clock ports. The model's
+clock tree paths have neither (204.8 to 300.1 ps for ``clk`` and 65.4 to
+77.6 ps for ``noc_clk`` at SS in r31's ``apc_ss.lib``). The arrivals are not
+from ``signoff``'s own extraction.
 
 .. list-table::
    :header-rows: 1
@@ -308,16 +307,15 @@ in r27).
      - SS late, min to max (ps)
      - FF early, min to max (ps)
    * - ``clk``
-     - 272 to 370
-     - 139 to 201
+     - 255 to 349
+     - 130 to 181
    * - ``noc_clk``
-     - 144 to 154
-     - 73 to 78
+     - 98 to 106
+     - 48 to 53
 
-The earliest ``clk`` pins are the SRAMs' (272 to 305 ps at SS); the flops
-lie between 288 and 370 ps. In the shift mode only the ungated flops have
-an arrival in the timer (``clk`` 288 to 368 ps at SS), as the design review
-lists under Known weaknesses.
+The earliest ``clk`` pins are the SRAMs' (255 to 274 ps at SS); the flops
+lie between 282 and 349 ps. The shift mode gives every one of the 7,838
+``clk`` pins the same arrival as the functional mode.
 
 Each reset is active low and is synchronized in its own domain by three
 flops, so it may be asserted and released at any time. The minimum pulse on
@@ -583,7 +581,9 @@ listed, and the top level should take the hold figures of the outputs from
 the netlist and SPEF. In run r22 the model's early figures lay up to 20.0 ps
 (SS) and 11.7 ps (FF) above the block's, on the scheduler ready outputs; in
 run r27, up to 20.0 ps (SS) and 11.8 ps (FF), for the ECO's views and the
-base's alike.
+base's alike; in run r31 (release 1.4), up to 19.4 ps (SS) and 11.1 ps (FF),
+on ``sched_req_ready``, with 16 figures at SS and 11 at FF outside the
+tolerance, every one of them listed, and every late figure within it.
 
 What rests on estimates
 -----------------------

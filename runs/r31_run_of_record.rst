@@ -8,7 +8,8 @@ the build machine (15 cores; the stages pin 4 threads, detailed routing 12,
 the ECO 8 and ``signoff`` 8 jobs). ce06fe1 carries the RTL and constraints
 of release 1.4 with the repairs of the prefetch queue, the sweep slots and
 the reset constraints, the block's IR-drop share of 2.2% as a sign-off goal,
-and the timing ECO's split of slow signal nets. Beside it ran, up to 23:47,
+and the timing ECO's split of slow signal nets. Beside it ran, up to 22:12,
+the trial sign-off of r29's first ECO round (``signoff`` with 4 jobs), up to 23:47,
 trial t7 (the ECO alone on a copy of r29's route, 4 threads) and up to 22:42
 run r30, a clean ``make signoff RECORD=1`` of 05ca151 that was stopped by
 hand in detailed routing once the ECO's slew fault was known (its stages up
@@ -261,3 +262,97 @@ register-to-register paths in response, issue, the descriptor FIFO and the
 scoreboard. Every SRAM gate enable has at least 39.5 ps of setup at SS (the
 tracker's read enable) and 107.4 ps of hold at FF (the age file's write
 enable).
+
+Records on the final database
+-----------------------------
+
+Run on r31's build after its end (02:00 to 02:10), beside the release check
+below; none of them rebuilt a stage.
+
+``make endpoint-slack``, setup at SS in ``func`` on the flow's extraction
+(17,079 timed endpoints, none below 0 ps)::
+
+    endpoint_slack: output port                  120     139.6       0         0.0
+    endpoint_slack: cmp_resp_ready                53      64.8       0         0.0
+    endpoint_slack: input port                   357       6.0       0         0.0
+    endpoint_slack: clock-gate enable            223      39.5       0         0.0
+    endpoint_slack: SRAM input                   718      32.5       0         0.0
+    endpoint_slack: SRAM read                    712      12.9       0         0.0
+    endpoint_slack: scan input                  8006     752.5       0         0.0
+    endpoint_slack: CMP loop                     288      14.9       0         0.0
+    endpoint_slack: pin read-modify-write        149      21.2       0         0.0
+    endpoint_slack: prefetch insert             2058      10.4       0         0.0
+    endpoint_slack: prefetch offer               133       7.6       0         0.0
+    endpoint_slack: other register              4262       6.7       0         0.0
+    endpoint_slack: all                        17079       6.0       0         0.0
+
+The 53 endpoints that ``cmp_resp_ready`` reaches have at least 64.8 ps
+(SG-5; -48.9 ps on r27's database at the new period).
+
+``make tree-record-final``, register and SRAM clock arrivals with the SPEF
+(late at SS, early at FF, with the ports' driving cell):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaves of ``clk``
+     - SS (ps)
+     - FF (ps)
+   * - ungated flops (2,112)
+     - 282.8 to 324.0, mean 303.6
+     - 145.7 to 174.0, mean 157.4
+   * - gated flops (5,718)
+     - 281.5 to 348.7, mean 313.1
+     - 149.8 to 181.4, mean 162.9
+   * - SRAM clock pins (8)
+     - 255.2 to 274.4
+     - 129.6 to 142.1
+
+``noc_clk``'s 192 flops lie between 98.3 and 106.3 ps at SS and 47.8 and
+53.2 ps at FF. In ``shift`` every one of the 7,838 ``clk`` pins has the
+same arrival as in ``func`` (in r27 the timer gave 5,506 gated flops and the
+SRAMs no clock in ``shift``); ``signoff``'s clocks check counts 8,030 clock
+pins in each mode.
+
+``make scan-inputs`` (flow STA with the SPEF): in each mode 8,022 scan
+inputs, every one with a clock at its flop; the worst setup at SS is +214.7
+ps in ``func`` and +5,752.1 ps in ``shift``, the worst hold at FF +6.9 ps
+(``u_issue.is_op[61]_reg/SI``) in both.
+
+Hand-off views
+--------------
+
+``make compare-views`` on r31's views against the block's STA: at SS the
+largest difference is 19.4 ps and 16 figures lie outside the tolerance, at
+FF 11.1 ps and 11, every one of them an output's early clock-to-output
+listed in ``scripts/compare_views_known.txt`` (the model's single
+clock-to-output table), none unlisted. Every input figure and every late
+output figure is within 5 ps or 1%. The model's clock tree paths at SS are
+204.8 to 300.1 ps for ``clk`` and 65.4 to 77.6 ps for ``noc_clk``.
+
+Release check
+-------------
+
+``signoff run signoff/apc.toml --release -j 8 --out
+build/signoff/release_apc`` on a clean clone of 7a413ec, the release commit
+(which differs from ce06fe1 in the documents, the run records,
+``runs/signoff.csv`` and the layout picture only), with r31's build folder
+and an empty HOME, from 02:00 to 02:29, beside the records above and a CI
+run (``.ci/run`` on a clean clone of 7a413ec, empty HOME, CI=true, at nice
+10, 02:03 to 02:23, passed)::
+
+    SIGNOFF PASS apc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``record`` passed 25 of 25 items against the figures that r31 wrote to
+``runs/signoff.csv``, and ``goals`` 13 of 13: ``period_ns`` 1.0526 (at most
+1.0526), ``power_mw`` 45.509 (at most 48.3) and ``ir_drop_pct`` 1.8606 (at
+most 2.2) among them.
+
+Not run or still open
+---------------------
+
+The pin table of r31's abstract (``make pin-table``) was not run. The bench's reset runs keep a release on offer while ``rst_n``
+falls, which the interface document now forbids (design review, Known
+weaknesses). SRAM timing, power and IR drop rest on the kit's typical-only
+macro views and are estimates.
+
